@@ -205,13 +205,16 @@ order of their starts. A grant that arrives while eight are queued flushes the
 queue: the new grant and all eight queued ones are dropped (with any tap set that
 is being offered for them) and ``STICKY.GRANT_OVERFLOW`` is set.
 
-In each cycle the oldest queued grant is checked, in this order:
+In each cycle the oldest queued grant is checked, in this order, before the
+cycle's own grant is taken, so a grant is first checked in the cycle after it
+arrives and a grant that leaves in the check makes room for one that arrives:
 
 #. If ``d`` > ``tol``, the grant is retired as missed (``GRANTS_MISSED``).
 #. Else, if ``eq_marker`` is high at the port and ``|d|`` <= ``tol``, the marker
    is paired with the grant, which leaves the queue.
 
-An ``eq_marker`` that is not paired in its cycle (the queue is empty, the oldest
+A loss of lock in the cycle of an ``eq_marker`` ends only a burst or capture that
+is already running, and the marker still pairs. An ``eq_marker`` that is not paired in its cycle (the queue is empty, the oldest
 grant's window is not open, or the grant is retired in that cycle) counts in
 ``MARKERS_UNEXPECTED`` and is not captured.
 
@@ -241,7 +244,7 @@ Decoder stream
 --------------
 
 Each training grant that is taken (queued, or dropped by an overflow) gets the
-next value of a 5-bit sequence counter, which core reset clears. The block keeps
+next value of a 5-bit sequence counter, which core reset clears to 0. The block keeps
 a table of outstanding tags: the entry of ``grant_tag`` holds that sequence number.
 The MAC must not reuse a tag until the decoder has sent that tag's window.
 
@@ -286,7 +289,7 @@ the starts of the last two replays.
 
 The result depends only on the window's samples and bits, the start taps and the
 registers, and is the same at every ``W``. With ``x[n]`` the samples
-(``x[n]`` = 0 for ``n`` < 0), ``b[n]`` the bits, ``A`` = ``AMPLITUDE``,
+(``x[n]`` = 0 for ``n`` < 0), ``b[n]`` the bits, ``A`` = ``AMPLITUDE`` (unsigned),
 ``D`` = ``LMS_CONFIG.CURSOR_DELAY`` and ``s`` = 8 + ``LMS_CONFIG.STEP``:
 
 - Block ``j`` holds symbols ``64j`` to ``64j+63`` (``j`` = 0 to 255) and is
@@ -296,7 +299,8 @@ registers, and is the same at every ``W``. With ``x[n]`` the samples
   ``y[n] + A`` when it is 0. For ``n`` < ``D``: ``e[n]`` = 0.
 - ``q[n] = clamp(floor(e[n] / 16), -8192, 8191)``.
 - ``G[j][k] = clamp(sum over n in block j of q[n] * x[n-k], -2^23, 2^23 - 1)``.
-  The sum is exact, so the order of the products does not matter.
+  The sum is exact (the accumulator is wide enough never to wrap) and is
+  limited once, at the block end, so the order of the products does not matter.
 - ``upd(P, G)[k] = clamp(P[k] - floor((G[k] + 2^(s-1)) / 2^s), -512, 511)``.
 - ``P[0]`` and ``P[1]`` are the start taps. ``P[j+1] = upd(P[j], G[j-1])`` for
   ``j`` = 1 to 256.
@@ -343,7 +347,9 @@ begins. The equalizer applies the last accepted set from the next ``eq_marker``.
 ``tap_valid`` stays high until ``tap_ready``, except that an offer not yet taken
 when the grant's window opens (``d`` >= ``-tol``) is withdrawn, since the set
 would then meet the wrong burst. A withdrawn offer, and a set that could not be
-offered before the window opened, counts in ``TAP_LATE``. A grant that arrives
+offered before the window opened, counts in ``TAP_LATE``. A grant that is paired
+or retired in its first cycle as the oldest grant, before any offer, is not
+counted. A grant that arrives
 while its ONU's window is being replayed gets the cached (older) taps.
 
 AHB-Lite slave
