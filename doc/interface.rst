@@ -281,11 +281,13 @@ starts together with the block sends one word with ``dec_last`` first.
 Retraining
 ----------
 
-The LMS engine replays a READY bank (the one with the earlier sequence number
-when both are READY), which becomes REPLAYING and returns to FREE after the
-write-back. A window takes ``ceil(16384 / W)`` core cycles, with no stall between
-back-to-back windows. ``WINDOW_CYCLES`` holds the number of core cycles between
-the starts of the last two replays.
+The LMS engine accepts a READY bank (the one with the earlier sequence number
+when both are READY) up to one window ahead of its replay. The bank becomes
+REPLAYING and returns to FREE after the write-back. A window takes
+``ceil(16384 / W)`` core cycles, with no stall between back-to-back windows.
+``WINDOW_CYCLES`` holds the number of core cycles between the starts of the last
+two replays (the cycles in which their first symbols enter the filter), and holds
+at 65,535.
 
 The result depends only on the window's samples and bits, the start taps and the
 registers, and is the same at every ``W``. With ``x[n]`` the samples
@@ -309,11 +311,15 @@ registers, and is the same at every ``W``. With ``x[n]`` the samples
 
 The start taps are normally ``P[0] = P[1] = C``, with ``C`` the ONU's cache entry
 and its update count, or ``DEFAULT_TAPS`` and a count of 0 while the ONU's valid
-bit is clear. When the window's ONU equals the ONU of the window trained just
-before it, and no AHB commit or invalidate has been made since that window
-started, the engine continues that window's recurrence instead: ``P[0]`` and
+bit is clear, as read from the cache after the window is accepted. When the
+window's ONU equals the ONU of the window trained just before it, and no AHB
+commit or invalidate has been made since that window started (its first row
+read, a few cycles before its first symbol), the engine continues that
+window's recurrence instead: ``P[0]`` and
 ``P[1]`` are the previous window's ``P[256]`` and ``P[257]``, and the count is the
-one just written. The cache is not read then. Core reset ends the chain.
+one just written. The cache is not read then. Core reset ends the chain. A
+window of the same ONU whose chain was broken waits for the previous window's
+write-back before it reads the cache, which delays its start by about 32 cycles.
 
 Tap cache
 ---------
