@@ -431,42 +431,42 @@ Registers
      - [15:0]
    * - 0x028
      - ``WINDOWS_TRAINED``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x02C
      - ``GRANTS_MISSED``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x030
      - ``MARKERS_UNEXPECTED``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x034
      - ``BURSTS_SKIPPED``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x038
      - ``WINDOWS_DISCARDED``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x03C
      - ``BANK_DROPS``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x040
      - ``TAP_LATE``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x044
      - ``LOCK_LOSSES``
-     - RC
+     - WC
      - 0
      - [15:0]
    * - 0x050 .. 0x060
@@ -486,8 +486,9 @@ Registers
      - write: [7:0] ONU, [9:8] op (0 read, 1 commit, 2 invalidate); read: [7:0] last ONU, [31] its valid bit
 
 Bank states in ``STATUS``: 0 FREE, 1 CAPTURING, 2 CAPTURED, 3 READY,
-4 REPLAYING. Counters (RC) are 16 bits, wrap, and are cleared by a write of any
-value. A read of ``ID`` at any time after reset is the simplest check that the
+4 REPLAYING. Counters (WC) are 16 bits and wrap. A read leaves them unchanged,
+and a write of any value clears them. An event in the cycle of the clearing
+write counts toward the new value. A read of ``ID`` at any time after reset is the simplest check that the
 core is out of reset.
 
 ``TAP_CMD`` commands complete before the AHB transfer does. A commit writes the
