@@ -103,7 +103,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_host",
+      "+test=reset_all",
+      "+test=grants",
+      "+test=decoder",
+      "+test=cache",
+      "+test=lms",
+      "+test=frame"
     ]
   },
   "spec": "doc/interface.rst",

@@ -187,7 +187,10 @@ Frame timer and grants
 The block keeps a frame timer ``T`` (0 to 124,999 core cycles) and a frame
 parity bit ``F``. In each core cycle, if ``grant_frame`` is 1 or ``T`` is 124,999,
 ``T`` becomes 0 and ``F`` toggles. Otherwise ``T`` counts up. Core reset sets
-``T`` and ``F`` to 0. The extended time is ``E = F * 125000 + T``.
+``T`` and ``F`` to 0. The extended time is ``E = F * 125000 + T``. The MAC's
+pulse is expected in the cycle in which ``T`` is 124,999. A pulse in any other
+cycle restarts the frame and toggles ``F``, so a pulse one cycle after the
+natural wrap starts a second frame, and grants issued for the first are missed.
 
 A grant is taken in each cycle with ``grant_valid`` = 1. ``grant_start`` names the
 value of ``T`` in the cycle in which the burst's ``eq_marker`` is expected at the
@@ -203,7 +206,8 @@ The distance of a grant is ``d = E - Eg``, reduced modulo 250,000 into
 Grants queue in arrival order, eight at most. The MAC must issue grants in the
 order of their starts. A grant that arrives while eight are queued flushes the
 queue: the new grant and all eight queued ones are dropped (with any tap set that
-is being offered for them) and ``STICKY.GRANT_OVERFLOW`` is set.
+is being offered for them, which is not counted in ``TAP_LATE``) and
+``STICKY.GRANT_OVERFLOW`` is set.
 
 In each cycle the oldest queued grant is checked, in this order, before the
 cycle's own grant is taken, so a grant is first checked in the cycle after it
@@ -275,7 +279,8 @@ A CAPTURED bank that waits more than ``16 * DEC_TIMEOUT`` core cycles is freed
 (``BANK_DROPS``). ``DEC_TIMEOUT`` = 0 turns the timeout off.
 
 After a core reset the sink discards words up to and including the first word
-with ``dec_last``, so it never starts in the middle of a window. A decoder that
+with ``dec_last``, so it never starts in the middle of a window. These words are
+not counted. A decoder that
 starts together with the block sends one word with ``dec_last`` first.
 
 Retraining

@@ -26,33 +26,38 @@ module lms_carry_save #(
 
   localparam int LEVELS = level_count(ROWS);
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
-
-  for (genvar row = 0; row < ROWS; row++) begin : g_input
-    assign level_rows[0][row] = rows[row];
-  end
-
-  // Full adders on three rows at a time, the rest passes to the next level
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+  // Each level has rows of its own, so no level reads a signal that it drives
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(ROWS, level);
-    for (genvar group = 0; group < COUNT/3; group++) begin : g_adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-2:0] majority;
-      assign a = level_rows[level][3*group];
-      assign b = level_rows[level][3*group + 1];
-      assign c = level_rows[level][3*group + 2];
-      assign level_rows[level + 1][2*group]     = a ^ b ^ c;
-      assign majority                           = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-      assign level_rows[level + 1][2*group + 1] = {majority, 1'b0};
-    end
-    for (genvar rest = 0; rest < COUNT%3; rest++) begin : g_pass
-      assign level_rows[level + 1][2*(COUNT/3) + rest] = level_rows[level][3*(COUNT/3) + rest];
+    logic [COUNT-1:0][WIDTH-1:0] level_rows;
+
+    if (level == 0) begin : g_input
+      assign level_rows = rows;
+    end else begin : g_reduce
+      localparam int ABOVE = rows_after(ROWS, level - 1);
+      logic [ABOVE-1:0][WIDTH-1:0] above;
+      assign above = g_level[level - 1].level_rows;
+
+      // Full adders on three rows at a time, the rest passes down
+      for (genvar group = 0; group < ABOVE/3; group++) begin : g_adder
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        logic [WIDTH-2:0] majority;
+        assign a = above[3*group];
+        assign b = above[3*group + 1];
+        assign c = above[3*group + 2];
+        assign level_rows[2*group] = a ^ b ^ c;
+        assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+        assign level_rows[2*group + 1] = {majority, 1'b0};
+      end
+      for (genvar rest = 0; rest < ABOVE%3; rest++) begin : g_pass
+        assign level_rows[2*(ABOVE/3) + rest] = above[3*(ABOVE/3) + rest];
+      end
     end
   end
 
-  assign sum   = level_rows[LEVELS][0];
-  assign carry = (ROWS > 1) ? level_rows[LEVELS][1] : '0;
+  assign sum   = g_level[LEVELS].level_rows[0];
+  assign carry = (ROWS > 1) ? g_level[LEVELS].level_rows[ROWS > 1 ? 1 : 0] : '0;
 
 endmodule
