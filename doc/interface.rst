@@ -169,7 +169,7 @@ The deskew has two states, SEARCH and LOCKED. After reset it is in SEARCH.
 - Lock is also lost on an overflow of any lane and on a reset of any lane.
   Every change from LOCKED to SEARCH counts in ``LOCK_LOSSES``.
 
-Skews up to 24 words always lock. Skews of 25 to 28 words may lock, depending on
+Skews up to 24 words always lock. Skews of 25 to 29 words may lock, depending on
 the lane phases. Skews of 30 words or more never lock.
 
 The aligned word is sent on ``eq_data`` with ``eq_valid`` = 1, sample 8N+i of
@@ -179,7 +179,10 @@ core cycles. ``eq_data`` and ``eq_marker`` are 0 when ``eq_valid`` is 0.
 
 Ingress latency is measured for the last lane of a group, from the ``lane_clkN``
 edge that launches its word at the PHY to the ``core_clk`` edge at which the
-aligned word appears at ``eq_data``. It is at most 12 ns.
+aligned word appears at ``eq_data``. It is at most 12 ns while locked. Just
+after lock is regained following an overflow, a lane may still hold a backlog,
+which the search drains at one word per cycle, and the first aligned words then
+take longer.
 
 Frame timer and grants
 ----------------------

@@ -85,18 +85,24 @@ module elastic_buffer (
   assign head_data   = read_data[47:0];
 
   // HEAD STATUS AND LEVEL
+  // The level is counted against the read pointer before the pop and the pop is
+  // taken off at the output, so the subtracter stays out of the pop path.
+  logic [6:0] level_before_pop;
+  logic       popped;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      level      <= '0;
-    end else if (pop) begin
-      head_valid <= word_after_pointer;
-      level      <= write_binary - read_pointer_next;
+      head_valid       <= 1'b0;
+      level_before_pop <= '0;
+      popped           <= 1'b0;
     end else begin
-      head_valid <= word_at_pointer;
-      level      <= write_binary - read_pointer;
+      head_valid       <= pop ? word_after_pointer : word_at_pointer;
+      level_before_pop <= write_binary - read_pointer;
+      popped           <= pop;
     end
   end
+
+  assign level = level_before_pop - 7'(popped);
 
   // OVERFLOW EVENTS
   logic overflow_sync;
