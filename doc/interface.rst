@@ -363,14 +363,15 @@ when the grant's window opens (``d`` >= ``-tol``) is withdrawn, since the set
 would then meet the wrong burst. A withdrawn offer, and a set that could not be
 offered before the window opened, counts in ``TAP_LATE``. A grant that is paired
 or retired in its first cycle as the oldest grant, before any offer, is not
-counted. A grant that arrives
+counted. A set that has counted in ``TAP_LATE`` is never offered, even if the
+window closes again (for example after ``TOLERANCE`` is lowered). A grant that arrives
 while its ONU's window is being replayed gets the cached (older) taps.
 
 AHB-Lite slave
 --------------
 
 The slave decodes 16 address bits and serves 32-bit accesses (``hsize`` = 2)
-only. Every register sits in the core domain. Each transfer crosses into the core
+only. IDLE and BUSY transfers get a zero-wait OKAY response and have no effect. Every register sits in the core domain. Each transfer crosses into the core
 and back, with ``hreadyout`` low for about five ``hclk`` cycles, and is never
 pipelined with the next one. The response is ERROR (two cycles) for a transfer
 with another ``hsize`` and for any transfer while the core is in reset. Unmapped

@@ -316,6 +316,12 @@ module merseburg_eqt_tb;
 
   // Random window from a short channel, so that the taps move without all saturating
   function automatic int make_window(input int seed);
+    return make_channel_window(seed, 11, 4, -2, 3'b111, 3);
+  endfunction
+
+  // Channel of a cursor and two post-cursors, plus noise from 0 to noise_mask less noise_offset
+  function automatic int make_channel_window(input int seed, input int cursor, input int post1, input int post2,
+                                             input logic [2:0] noise_mask, input int noise_offset);
     int window;
     int symbol [16384];
     int value;
@@ -329,12 +335,12 @@ module merseburg_eqt_tb;
     end
     for (int n = 0; n < 16384; n++) begin
       random = mix(seed * 40000 + n + 900001);
-      value = 11 * symbol[n];
+      value = cursor * symbol[n];
       if (n >= 1)
-        value = value + 4 * symbol[n - 1];
+        value = value + post1 * symbol[n - 1];
       if (n >= 2)
-        value = value - 2 * symbol[n - 2];
-      value = value + $signed({1'b0, random[2:0]}) - 3;
+        value = value + post2 * symbol[n - 2];
+      value = value + $signed({1'b0, random[2:0] & noise_mask}) - noise_offset;
       if (value > 31)
         value = 31;
       if (value < -32)
@@ -1468,6 +1474,20 @@ module merseburg_eqt_tb;
     ahb_release();
   endtask
 
+  // Valid bit alone, from the read-back of a TAP_CMD read
+  task automatic cache_valid(input int onu, output bit valid);
+    logic [31:0] value;
+    int status;
+    ahb_acquire();
+    ahb_raw(1'b1, ADDR_TAP_CMD, 32'(onu), 3'd2, value, status);
+    check(status == AHB_OKAY, $sformatf("TAP_CMD read command for ONU %0d, response %0d", onu, status));
+    ahb_raw(1'b0, ADDR_TAP_CMD, 32'h0, 3'd2, value, status);
+    check(status == AHB_OKAY && value[7:0] == onu[7:0],
+          $sformatf("TAP_CMD read back for ONU %0d: response %0d, last ONU %0d", onu, status, value[7:0]));
+    valid = value[31];
+    ahb_release();
+  endtask
+
   function automatic void note_host_change(input real moment);
     if (host_change_count < MAX_CHANGES) begin
       host_change_time[host_change_count] = moment;
@@ -2438,6 +2458,9 @@ module merseburg_eqt_tb;
       lock_group = next_free_group + 100;
       lane_edge = lane_edge_after(lane, release_time, 2);
       align_lanes(lock_group, lane, lane_edge);
+      // a marker on this lane alone, sampled at its second edge, must be ignored,
+      // or the lane would lock one group ahead of the others
+      void'(plan_burst_at(lock_group - 1, 1, -1, 4'(1 << lane), 0));
       burst_lock = plan_burst_at(lock_group, 40, -1, 4'hF, 60);
       expected_count[LOCK_LOSSES]++;
       expected_count[BURSTS_SKIPPED]++;
@@ -2522,6 +2545,29 @@ module merseburg_eqt_tb;
       ahb_release();
     end
     reg_expect(ADDR_TOLERANCE, 32'hFF, 32'h10, "writes with a wrong hsize are not made");
+    // IDLE and BUSY transfers with hsel high get a zero-wait OKAY and are ignored
+    ahb_acquire();
+    host_step(1);
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      hsel = 1'b1;
+      htrans = (cycle % 2 == 0) ? 2'b00 : 2'b01;
+      haddr = ADDR_TOLERANCE;
+      hwrite = (cycle < 4);
+      hsize = 3'd2;
+      hwdata = 32'h5A;
+      host_step(1);
+      check(hreadyout === 1'b1 && hresp === 1'b0,
+            $sformatf("%s transfer: expected hreadyout 1 and OKAY, seen hreadyout %b hresp %b",
+                      htrans == 2'b00 ? "IDLE" : "BUSY", hreadyout, hresp));
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      host_step(1);
+      check(hreadyout === 1'b1 && hresp === 1'b0, "no response after IDLE and BUSY transfers");
+    end
+    ahb_release();
+    reg_expect(ADDR_TOLERANCE, 32'hFF, 32'h10, "IDLE and BUSY writes are not made");
     reg_write(ADDR_ID, 32'h0);
     reg_write(ADDR_PARAMS, 32'h0);
     reg_write(ADDR_WINDOW_CYCLES, 32'hFFFF);
@@ -2747,6 +2793,7 @@ module merseburg_eqt_tb;
     int start;
     int offer;
     int job;
+    int adjacent;
     real marker_time;
     training_t item;
     logic [31:0] value;
@@ -2873,6 +2920,53 @@ module merseburg_eqt_tb;
     tap_ready_percent = 100;
     check(withdrawals == 1, $sformatf("withdrawn tap sets: expected 1, seen %0d", withdrawals));
     check_counters("tap set timing");
+    end_group();
+
+    // A one-word burst followed at once by an ungranted marker, which must not pair
+    // with the next grant in the cycle in which that grant becomes the oldest. The
+    // two markers meet in consecutive cycles only on some lane phases, so the case
+    // is repeated until they do.
+    begin_group("marker in the cycle after a pairing");
+    adjacent = 0;
+    for (int attempt = 0; attempt < 6 && adjacent == 0; attempt++) begin
+      burst_a = plan_burst(1, -1, 4'hF, 400.0, 0);
+      burst_b = plan_burst(40, -1, 4'hF, 0.0, 300);
+      burst_c = plan_burst(40, -1, 4'hF, 0.0, 60);
+      grant_burst(burst_a, 25, 0, 1'b0, grant);
+      grant_burst(burst_c, 26, 0, 1'b0, grant_c);
+      wait_burst_done(burst_c, 4000);
+      check(burst_marker_time[burst_a] != 0.0 && burst_marker_time[burst_b] != 0.0 && burst_marker_time[burst_c] != 0.0,
+            "three markers seen");
+      if (burst_marker_time[burst_b] - burst_marker_time[burst_a] < 1.5 * core_period)
+        adjacent++;
+    end
+    check(adjacent > 0, "bench: no marker came in the cycle after a paired one");
+    check_counters("marker after a pairing");
+    check_offers_settled("tap sets around adjacent markers");
+    end_group();
+
+    // The window of the second grant opens during the first burst, so its set is late.
+    // A lower TOLERANCE then closes the window before the burst ends, and the set
+    // must not be offered after all.
+    begin_group("late set after its window closes again");
+    set_tolerance(255);
+    burst_a = plan_burst(400, -1, 4'hF, 400.0, 60);
+    burst_b = plan_burst(40, -1, 4'hF, 0.0, 60);
+    grant_burst(burst_a, 27, 0, 1'b0, grant);
+    grant_burst(burst_b, 28, 0, 1'b0, grant_b);
+    offer_late_allowed[grant_b] = 1'b1;
+    expected_count[TAP_LATE]++;
+    marker_time = burst_predicted_time(burst_b);
+    while (core_edge_time < marker_time - 200.0)
+      core_step(1);
+    set_tolerance(16);
+    check(burst_words[burst_a] > 0 && burst_release_time[burst_a] == 0.0, "bench: TOLERANCE written during the first burst");
+    wait_burst_done(burst_b, 4000);
+    for (int index = 0; index < offer_count; index++) begin
+      if (offer_grant[index] == grant_b)
+        check(1'b0, $sformatf("tap set for ONU 28 offered at %0.1f ns after it was counted late", offer_start[index]));
+    end
+    check_counters("late set");
     end_group();
 
     begin_group("frame start between grant and burst");
@@ -3155,10 +3249,13 @@ module merseburg_eqt_tb;
     logic [191:0] entry;
     logic [191:0] value_entry;
     logic [191:0] committed [8];
+    logic [191:0] diagonal [16];
     logic [191:0] previous_entry;
     logic [159:0] defaults;
     logic [31:0] value;
     bit valid;
+    bit expected_valid;
+    bit ambiguous;
     int window [4];
     int burst;
     int grant;
@@ -3220,6 +3317,33 @@ module merseburg_eqt_tb;
     check_offers_settled("pushed sets of a valid and an invalid ONU");
     end_group();
 
+    // One ONU of each group of 16 is committed and every valid bit is read, then an ONU
+    // of another group with the same low nibble is invalidated, so that a valid bit
+    // which follows a wrong group or a wrong low nibble shows
+    begin_group("valid bits of every ONU group");
+    for (int group = 0; group < 16; group++) begin
+      diagonal[group] = random_entry();
+      cache_commit(17 * group, diagonal[group], from, to);
+    end
+    for (int onu = 0; onu < 256; onu++) begin
+      cache_at(onu, $realtime, value_entry, expected_valid, ambiguous);
+      cache_valid(onu, valid);
+      if (!ambiguous && valid != expected_valid)
+        check(1'b0, $sformatf("valid bit of ONU %0d after the commits: expected %0d, seen %0d", onu, expected_valid, valid));
+    end
+    for (int group = 0; group < 16; group++)
+      cache_invalidate(16 * ((group + 1) % 16) + group);
+    for (int group = 0; group < 16; group++) begin
+      cache_read(17 * group, entry, valid);
+      check(entry == diagonal[group] && valid,
+            $sformatf("ONU %0d after invalidating ONU %0d: expected %h valid 1, seen %h valid %0d",
+                      17 * group, 16 * ((group + 1) % 16) + group, diagonal[group], entry, valid));
+    end
+    cache_read(16, entry, valid);
+    check(entry == {32'h0, defaults} && !valid,
+          $sformatf("invalidated ONU 16: expected defaults with count 0, seen %h valid %0d", entry, valid));
+    end_group();
+
     begin_group("DR3 grant in the first cycle after core reset");
     watch_trainings = 1'b0;
     core_reset_pulse(32);
@@ -3268,6 +3392,39 @@ module merseburg_eqt_tb;
         check(1'b0, $sformatf("offset %0d: set offered before the commit already holds it", offset));
       verify_offers();
     end
+    expected_count[GRANTS_MISSED] += missed;
+    missed = 0;
+    end_group();
+
+    // The tap-set read has priority, so a commit that meets it waits a cycle and
+    // must still land in its own ONU
+    begin_group("commit against a grant of another ONU");
+    for (int offset = -8; offset < 28; offset++) begin
+      entry = random_entry();
+      target = $realtime + 300.0;
+      fork
+        begin
+          cache_commit_at(46, entry, target, from, to);
+        end
+        begin
+          while (core_edge_time + core_period < target + offset * core_period)
+            core_step(1);
+          drive_grant(47, 0, (frame_timer + 60) % FRAME_CYCLES, 40, 1'b0, 1'b1, grant);
+        end
+      join
+      missed++;
+      core_step(100);
+      check(offer_count > 0 && offer_onu[offer_count - 1] == 47, "grant for ONU 47 offered");
+      if (offer_count > 0 && offer_data[offer_count - 1] != RESET_DEFAULT_TAPS)
+        check(1'b0, $sformatf("offset %0d: ONU 47 pushed %h, expected DEFAULT_TAPS", offset, offer_data[offer_count - 1]));
+      verify_offers();
+    end
+    cache_read(46, value_entry, valid);
+    check(value_entry == entry && valid, $sformatf("ONU 46 after the last commit: expected %h valid 1, seen %h valid %0d",
+                                                   entry, value_entry, valid));
+    cache_read(47, value_entry, valid);
+    check(value_entry == {32'h0, RESET_DEFAULT_TAPS} && !valid,
+          $sformatf("ONU 47 never committed: expected defaults with count 0, seen %h valid %0d", value_entry, valid));
     expected_count[GRANTS_MISSED] += missed;
     missed = 0;
     end_group();
@@ -3388,6 +3545,25 @@ module merseburg_eqt_tb;
       wait_trainings(done, 40000.0);
       end_group();
     end
+
+    // At step 0 a block gradient that is off by one changes the rounding of about one
+    // tap update in 256. A quiet channel keeps the recurrence stable at this step, so
+    // the taps stay clear of their limits and such an error is not clamped away.
+    begin_group("LMS at step 0");
+    set_lms(768, 0, 0);
+    for (int index = 0; index < 2; index++) begin
+      window = make_channel_window(320 + index, 3, 1, 0, 3'b011, 1);
+      burst = plan_burst(512, window, 4'hF, 400.0, 48);
+      grant_burst(burst, 60 + index, 12 + index, 1'b1, grant);
+      void'(queue_window(12 + index, window, burst));
+      item = new_training(60 + index, window, $sformatf("step 0 window of ONU %0d", 60 + index));
+      trainings.push_back(item);
+      banks_busy++;
+      done++;
+    end
+    wait_trainings(done, 40000.0);
+    end_group();
+
     begin_group("LMS counters");
     check_counters("lms");
     check_offers_settled("tap sets");
