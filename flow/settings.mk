@@ -1,0 +1,63 @@
+# PLATFORM
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+THREADS      := 8
+
+# Standard cells at the slow corner (SS, 0.63 V, 100 C). Synthesis maps to LVT, flops and tie
+# cells included. RVT and SLVT are there for the resizer.
+VT_TAGS      := L R SL
+VT_NAMES     := LVT RVT SLVT
+CELL_LEFS    := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SLOW_LIBS    := $(foreach vt,$(VT_NAMES),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Small cells are barred as in the platform. DFFHQx4 has no scan twin, and SDF and ICG cells
+# enter only through the scan swap and clock gating.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SYNTHESIS
+# Empty keeps the RTL's default replay width.
+REPLAY_WIDTH ?=
+SYNTH_VT           := LVT
+SYNTH_DELAY_PS     := 1000
+CLOCK_GATE_CELL    := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_FLOPS := 4
+TIE_HIGH           := TIEHIx1_ASAP7_75t_L H
+TIE_LOW            := TIELOx1_ASAP7_75t_L L
+PASS_BUFFER        := BUFx2_ASAP7_75t_L A Y
+
+# FLOORPLAN
+# Cells of the synthesized netlist plus macros, over the core.
+CORE_UTILIZATION := 54
+CORE_ASPECT      := 1.4
+CORE_MARGIN      := 2.16
+SITE             := asap7sc7p5t
+# Widths of the west band and the east output strip, the shared channel of a mirrored macro
+# pair, the least gap between macros in a column and the macro halo, all in um.
+WEST_BAND        := 36
+EAST_STRIP       := 10
+PAIR_CHANNEL     := 12
+MACRO_GAP        := 4
+MACRO_HALO       := 2
+TAP_CELL         := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     := 25
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL   := M5
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply straps and pins.
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+SUPPLY_LAYERS     := M8 M9
+
+# PLACEMENT
+PLACE_DENSITY    := 0.62
+TIMING_DRIVEN    := 1
+SETUP_MARGIN_PS  := 0
