@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it. Bench
 runs are runs of the top-level testbench, named by their plusargs. Flow runs and
-signoff checks are named by stage.
+signoff checks are named by stage. Results name their run in the run table of
+runs/ (B for bench runs, F for the project's own checks, P for placement runs).
 
 First review
 ------------
@@ -32,7 +33,7 @@ First review
        queue and sets ``STICKY.GRANT_OVERFLOW``.
      - ``+test=grants``: a silent ONU, an extra marker and a queue overflow,
        checking the ONU-ID and tag of every trained and offered tap set
-     - not yet run
+     - passes (B1)
    * - DR2
      - Decoder windows were paired with banks by order alone. A core reset at
        word 140 of a window makes the sink take word 141 as a new window, and a
@@ -43,8 +44,8 @@ First review
        and a timeout frees a waiting bank. After a core reset the sink discards
        words up to the first ``dec_last``.
      - ``+test=decoder``: window for a skipped burst, short window, missing
-       window, timeout. ``+test=core_reset``: reset in mid-window
-     - not yet run
+       window, timeout. ``+test=reset_core``: reset in mid-window
+     - passes (B1)
    * - DR3
      - The tap-cache valid flag sat in the SRAM, which holds random data after
        power-up and after a shift pass. The first grant after reset could push
@@ -55,7 +56,7 @@ First review
        off while ``scan_en`` is high.
      - ``+test=cache``: a grant in the first cycle after core reset, with the
        cache filled with random words beforehand
-     - not yet run
+     - passes (B1)
    * - DR4
      - The fakeram has no write mask, so a 32-bit AHB preload was a
        read-modify-write. An LMS write-back between its read and write is lost,
@@ -66,7 +67,7 @@ First review
        For one ONU the later of a commit and a write-back wins.
      - ``+test=cache``: a commit colliding with a write-back and with a grant
        for the same ONU, in each order
-     - not yet run
+     - passes (B1); a commit and a write-back closer than the bench's polling (about 50 ns) may land in either order, and the bench then checks only for torn or unstable entries
    * - DR5
      - The kit's fakeram model ORs each write into the old word and reads X
        while idle. A reused bank then reads the OR of two windows and no window
@@ -74,9 +75,9 @@ First review
      - serious
      - The project's behavioural models of both macros, with a plain write and
        an output that holds while idle.
-     - ``+test=workload``: two windows through one bank, compared with the
-       Python model. Four-state Icarus run after reset
-     - not yet run
+     - ``+test=workload`` and ``+test=lms``: windows through one bank,
+       compared with the Python model. ``make check-four-state``
+     - passes (B1, F1)
    * - DR6
      - The ingress latency table left out the lane clock insertion at the input
        register and counted core insertion instead of the output path. The true
@@ -87,17 +88,17 @@ First review
      - ``+test=skew``: ``FIGURE ingress_ns`` at 24-word skew and several lane
        phases, goal ``bench_max_ingress_ns``. Latency from routed clock
        insertion in the first routed run
-     - not yet run
+     - 8.56 ns (B1); routed figure not yet run
    * - DR7
      - Lock dropped when a held lane had more than 24 words waiting. The late
        lane's marker is seen up to 4.8 ns after its write, so skews of 23 and 24
        words dropped lock on every burst.
      - serious
-     - The search restarts only beyond 28 waiting words. Skews of 25 to 28
+     - The search restarts only beyond 28 waiting words. Skews of 25 to 29
        words may still lock.
      - ``+test=skew``: 22, 23 and 24 words at five lane phases lock, 30 words
        does not
-     - not yet run
+     - passes (B1)
    * - DR8
      - Eight macros in a north band beside an east column of three needed about
        186 um with 10 um channels and 2 um halos. With the 40 um west band that
@@ -107,7 +108,7 @@ First review
        band, bank 1, tap cache and decoder memories.
      - First floorplan and placement run. CI floorplan check (macro legality,
        pin sides, orientation)
-     - not yet run
+     - placed (P0, P1); floorplan check passes
    * - DR9
      - The cell estimate was low. A trial synthesis of the width-2 FFE and
        gradient arithmetic alone gave about 25,000 cells, about 5,500 hold
@@ -118,7 +119,7 @@ First review
        ``REPLAY_WIDTH`` is set from the first synthesis count and the outline
        uses 0.13 um2 a cell.
      - First synthesis run, cell count recorded in runs/
-     - not yet run
+     - recorded (P0)
    * - DR10
      - At ``REPLAY_WIDTH`` = 3 one cycle can hold symbols of two 64-symbol
        blocks (cycle 21 holds 63, 64 and 65), so one tap set per cycle cannot
@@ -129,7 +130,7 @@ First review
        partial cycle is defined in the model.
      - Model comparison of the RTL built at widths 1 and 3, a separate
        simulation target outside the signoff bench
-     - not yet run
+     - 90 passed, 0 failed (F1)
    * - DR11
      - 8,192 cycles covered only the replay. Cache read, first row fetch,
        pipeline fill and write-back add about 15 cycles a window.
@@ -137,7 +138,7 @@ First review
      - These overlap the previous window, so windows follow with no stall. The
        bench counts a window's replay cycles.
      - ``+test=workload``: ``FIGURE retrain_cycles``, goal ``window_symbols``
-     - not yet run
+     - 16,384 cycles at width 1 (B1)
    * - DR12
      - The macros' Liberty charges 1.345 pJ on every clock edge, selected or
        not. With every macro clocked the 21 macros draw 67.6 mW against the
@@ -152,8 +153,8 @@ First review
        power/instances.tsv compared with 2.5 and 1.5 mW in the run record
      - not yet run
 
-The runs ``+test=lane_reset``, ``+test=host_reset`` and ``+test=all_resets``
-cover no finding above. They test the reset rules of the Merseburg-EQT interface
+The runs ``+test=reset_lane``, ``+test=reset_host`` and ``+test=reset_all``
+cover no finding of the first review. They test the reset rules of the Merseburg-EQT interface
 specification, section Resets.
 
 Second review
@@ -182,8 +183,10 @@ sections named.
      - Frame parity bit, the rule that ``grant_start`` names its next
        occurrence, and a signed distance modulo two frames (section Frame timer
        and grants).
-     - ``+test=frame``: grants whose windows cross the frame boundary
-     - not yet run
+     - ``+test=frame``: the natural wrap at T = 124,999 with a late marker and
+       a start in the next frame. ``+test=grants``: early ``grant_frame``
+       pulses
+     - passes (B1)
    * - DR14
      - Tap sets were pushed as grants arrived. With three grants queued, the
        sets for grants 2 and 3 can be accepted before burst 1 starts, and burst
@@ -192,9 +195,9 @@ sections named.
      - A set is offered only after the previous grant's burst or missed window
        has ended, and is withdrawn when its own window opens. The last accepted
        set applies from the next ``eq_marker`` (section Tap sets).
-     - ``+test=frame``: tap offers against queued grants, withdrawn and late
+     - ``+test=grants``: tap offers against queued grants, withdrawn and late
        offers
-     - not yet run
+     - passes (B1)
    * - DR15
      - Lock is lost at word 300 of ONU 5's capture and the deskew locks again on
        ONU 9's burst. Capture goes on into rows 300 to 511, so one bank holds
@@ -202,8 +205,8 @@ sections named.
      - serious
      - The capture is abandoned on loss of lock or a marker before word 511,
        and the bank returns to FREE (section Capture).
-     - ``+test=frame``: loss of lock during capture
-     - not yet run
+     - ``+test=reset_lane``: each lane reset during a capture
+     - passes (B1)
    * - DR16
      - Two consecutive windows of one ONU. The start read of the second
        overlaps the end of the first and returns the taps from before it, so
@@ -213,8 +216,9 @@ sections named.
      - For consecutive windows of the same ONU, with no commit or invalidate
        in between, the engine continues the previous window's recurrence and
        does not read the cache (section Retraining).
-     - ``+test=chain``: same-ONU windows back to back
-     - not yet run
+     - ``+test=workload`` and ``+test=lms``: same-ONU windows back to back.
+       ``make check-lms-widths``: chains at widths 1 to 3
+     - passes (B1, F1)
    * - DR17
      - Tags are 4-bit values chosen freely by the MAC, so "a window with a
        later tag frees a waiting bank" has no meaning. Tag 3 can follow tag 12,
@@ -225,5 +229,6 @@ sections named.
        outstanding tags to their numbers, and the MAC does not reuse an
        outstanding tag. A window frees the waiting banks with earlier numbers
        (section Decoder stream).
-     - ``+test=frame``: tags out of numeric order. ``+test=decoder``
-     - not yet run
+     - ``+test=grants``: tags 15 then 0, and 5 then 3 with the sequence
+       counter wrapped. ``+test=decoder``
+     - passes (B1)

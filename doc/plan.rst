@@ -11,7 +11,7 @@ These notes cover how the block is built and the figures that size it.
 
 The size parameter is ``REPLAY_WIDTH``, planned at 2 and allowed from 1 to 3. We
 set it from the cell count of the first synthesis, to the width that comes
-nearest 48,000 placed cells.
+nearest 48,000 placed cells, which made it 1 (see Die outline).
 
 Units and data flow
 -------------------
@@ -364,6 +364,14 @@ The band widths above add to 224 um with a 35 um LMS band, and the larger
 outline widens that band to 41 um. At 30,000 cells the LMS band runs at about
 70% local density in the smaller outline. This figure is an estimate and is
 redone from the first synthesis, which fixes the outline at RTL freeze.
+
+The first synthesis (run P0 in runs/) gave 49,711 cells at width 2 and 37,611 at
+width 1, macros included, and 51,853 and 38,999 placed cells. With the tree and
+the hold buffers still to come, width 1 comes nearest the 48,000 cells of the
+estimate, so ``REPLAY_WIDTH`` is 1. Cells and macros of the width-1 netlist take
+18,001 um2, which at 54% gives a core of 216.4 x 155.5 um (33,660 um2) and a die
+of 220.8 x 159.8 um (35,285 um2). The west band is 36 um in that outline, which
+leaves about 23 um for the LMS band. The outline is fixed at RTL freeze.
 
 Ingress latency
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Upstream sample ingress and FFE retrainer of one 50G PON port.
 module merseburg_eqt #(
-  parameter int REPLAY_WIDTH = 2
+  parameter int REPLAY_WIDTH = 1
 ) (
   // CORE
   input  logic         core_clk,

@@ -1,0 +1,76 @@
+Runs
+====
+
+Flow runs
+---------
+
+Timing is at SS (0.63 V, 100 C) with 5% OCV, the specified uncertainties and ideal
+clocks, from the placed database's own report (``build/flow/reports``). Hold is
+with ideal clocks and no hold repair. Area is the standard-cell area without taps.
+Overflow and DRC count wait for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS / TNS (ps)
+     - worst other clock WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - P0 (width 2)
+     - RTL 8beeed0, flow d2f47a1, west band 40 um
+     - detailed placement
+     - -4.4 / -4.4
+     - +652.4 (lane_clk2)
+     - +12.3
+     - not routed
+     - not routed
+     - 51,853 placed, 7,435 um2
+   * - P0 (width 1)
+     - RTL 8beeed0 with REPLAY_WIDTH 1, west band 36 um
+     - detailed placement
+     - +26.1 / 0
+     - all positive
+     - not read
+     - not routed
+     - not routed
+     - 38,999 placed
+   * - P1
+     - the commit that adds this table (REPLAY_WIDTH 1)
+     - detailed placement, floorplan check, early sign-off
+     - +26.1 / 0
+     - +659.8 (lane_clk2)
+     - +12.3
+     - not routed
+     - not routed
+     - 38,999 placed, 5,837 um2
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - B1
+     - ``signoff run --only design,bench``, eleven runs, REPLAY_WIDTH 1
+     - pass; retrain_cycles 16,384 at width 1, ingress 8.56 ns, 26.6 s of simulation
+   * - M1
+     - ``signoff run --only mutants``
+     - pass; 29 of 30 (96.7%), control 20 of 20
+   * - C1
+     - ``signoff run --only coverage``
+     - pass; lines 97.3%, branches 97.0% (c1_coverage.txt)
+   * - F1
+     - ``make check-lms-widths check-four-state`` and their negative targets
+     - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
+       both negative targets fail as intended
+
+P0 is described in p0_replay_width.rst and P1 in p1_placement.rst. B1, M1, C1 and
+F1 ran on the tree of the landing commit.
