@@ -547,4 +547,4 @@ Test mode
 With ``scan_en`` = 1 every macro's chip enable is held off, so a shift pass
 never writes the memories, and every clock gate is open. ``test_mode`` = 1
 bypasses the reset synchronizers, so the reset pins act directly. Both are 0 in
-functional mode.
+functional mode, and ``scan_in`` is held at 0 there.

@@ -45,7 +45,7 @@ check-lms-widths: $(LMS_RESULTS)
 # Tap 3 of window 3 is flipped in the expected entries, which every width must report
 check-lms-widths-negative: $(LMS_RESULTS)
 	! python3 tests/lms_widths/compare.py $(LMS_CASE) $(LMS_RESULTS) --flip 3:30 > $(LMS_DIR)/negative.log
-	cat $(LMS_DIR)/negative.log
+	sed 's/^/negative case, failure intended: /' $(LMS_DIR)/negative.log
 	grep -q '^[0-9]* passed, $(words $(LMS_WIDTHS)) failed$$' $(LMS_DIR)/negative.log
 
 # FOUR-STATE RESET
@@ -73,5 +73,5 @@ $(FOUR_DIR)/negative.vvp: $(FOUR_DIR)/tap_push.sv
 
 check-four-state-negative: $(FOUR_DIR)/negative.vvp
 	! vvp -n $< > $(FOUR_DIR)/negative.log
-	cat $(FOUR_DIR)/negative.log
+	sed 's/^/negative case, failure intended: /' $(FOUR_DIR)/negative.log
 	grep -q '^FAIL tap_valid' $(FOUR_DIR)/negative.log
