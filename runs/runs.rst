@@ -72,5 +72,7 @@ Function runs
      - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
        both negative targets fail as intended
 
-P0 is described in p0_replay_width.rst and P1 in p1_placement.rst. B1, M1, C1 and
+P0 is described in p0_replay_width.rst and P1 in p1_placement.rst. A rehearsal
+of CI on a clean clone of commit dd17a55 (``bash .ci/run``, empty HOME) passed in
+16 minutes and gave P1's placement figures to the last digit. B1, M1, C1 and
 F1 ran on the tree of the landing commit.

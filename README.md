@@ -53,7 +53,8 @@ It runs `signoff run signoff/merseburg_eqt.toml --only lock,design,bench,mutants
 the reference model's self-checks, the LMS width comparison and the
 four-state reset run, the flow through placement (`make place`), the floorplan
 and scan check with its negative case, and `signoff run --early` on the placed
-database. Other targets:
+database. On a clean clone with an empty HOME it took 16 minutes and
+reproduced the figures of run P1 exactly. Other targets:
 
 | target | what it does |
 |---|---|
@@ -102,8 +103,6 @@ Open:
   corner, the scan shift simulation, the ingress latency with routed clock
   insertion, and per-macro power against the specification's figures.
 - RTL freeze.
-- CI takes about 30 minutes (the flow through placement takes 12 of them),
-  over the 20 minutes it aims at.
 - Weaknesses found and not yet answered: `tap_data` is unknown after reset
   while `tap_valid` is low (allowed by the specification, seen in a four-state
   run); the bench checks a commit against a write-back that land within its
