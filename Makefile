@@ -125,3 +125,13 @@ cases:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CLOCK TREE
+.PHONY: cts
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER HOLD_MARGIN_PS
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/open.tcl $(FUNC_SDC)
+	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	flow/check_log.sh $(LOGS)/4_cts.log

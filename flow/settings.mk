@@ -61,3 +61,15 @@ SUPPLY_LAYERS     := M8 M9
 PLACE_DENSITY    := 0.62
 TIMING_DRIVEN    := 1
 SETUP_MARGIN_PS  := 0
+
+# CLOCK TREE
+# Clock buffers are LVT, the first Vt of the flow. Clock wires are estimated on M5.
+CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
+# Registers a leaf buffer and the leaf's diameter in um
+CTS_CLUSTER_SIZE     := 30
+CTS_CLUSTER_DIAMETER := 80
+CLOCK_WIRE_LAYER := M5
+# The 50 ps hold of the memories is in their Liberty. The margin covers the moves of the
+# legalization after hold repair.
+HOLD_MARGIN_PS   := 5

@@ -48,6 +48,15 @@ Overflow and DRC count wait for routing.
      - not routed
      - not routed
      - 38,999 placed, 5,837 um2
+   * - P2
+     - P1's database, flow/cts.tcl of the commit that adds p2_cts.rst
+     - clock tree, setup and hold repair (SS, estimated parasitics)
+     - +2.1 / 0; insertion 548 ps mean, skew 97.5 ps (limits 350 and 80)
+     - +734.5 (lane clocks), lane insertion at most 107.6 ps
+     - +2.9
+     - not routed
+     - not routed
+     - 42,357 placed (626 tree buffers, 2,712 hold buffers)
 
 Function runs
 -------------
@@ -72,7 +81,8 @@ Function runs
      - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
        both negative targets fail as intended
 
-P0 is described in p0_replay_width.rst and P1 in p1_placement.rst. A rehearsal
+P0 is described in p0_replay_width.rst, P1 in p1_placement.rst and P2 in
+p2_cts.rst. A rehearsal
 of CI on a clean clone of commit dd17a55 (``bash .ci/run``, empty HOME) passed in
 16 minutes and gave P1's placement figures to the last digit. B1, M1, C1 and
 F1 ran on the tree of the landing commit.

@@ -36,7 +36,9 @@ still open (see Status).
 | RTL line and branch coverage | 90% | 97.3% lines, 97.0% branches | C1 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | M1 |
 | LMS engine at widths 1 to 3 against the model | bit-exact | 90 passed, 0 failed | F1 |
-| clock insertion and skew, Gray bus skew, IR drop, hold at FF, DRC, LVS | requirement 5 | not run yet | |
+| core_clk insertion and skew, at SS | 350 ps, 80 ps | 548 ps mean, 97.5 ps (missed) | P2 |
+| lane clock insertion and skew, at SS | 350 ps, 80 ps | at most 107.6 ps, at most 23.7 ps | P2 |
+| Gray bus skew, IR drop, hold at FF, DRC, LVS | requirement 5 | not run yet | |
 
 ## Building and testing
 
@@ -96,8 +98,13 @@ Closed:
 
 Open:
 
-- Clock trees, routing, fill, GDS, hand-off views, ECO stage and the whole
-  sign-off run in both modes. Every check that has not run is listed in
+- The core clock tree (`make cts`, run P2) misses its budget: 548 ps mean
+  insertion against 350 ps and 97.5 ps skew against 80 ps, because the LMS
+  engine's single clock gate drives 2,301 registers and the tree builder pads
+  every other branch to its depth (runs/p2_cts.rst). Setup and hold meet at SS
+  after the tree.
+- Routing, fill, GDS, hand-off views, ECO stage and the whole sign-off run in
+  both modes. Every check that has not run is listed in
   `signoff/pending`.
 - The Gray bus report from routed parasitics, clock insertion and skew at every
   corner, the scan shift simulation, the ingress latency with routed clock
