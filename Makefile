@@ -24,7 +24,7 @@ export FLOW_DIR := flow
 export TOP RTL_FILES REPLAY_WIDTH FUNC_SDC
 export SYNTH_LIBS SEQ_LIB SEQ_LIBS MACRO_LIBS DONT_USE SYNTH_DELAY_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS
 export TIE_HIGH TIE_LOW PASS_BUFFER
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE WEST_BAND EAST_STRIP PAIR_CHANNEL MACRO_GAP MACRO_HALO
 export TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS PLACE_DENSITY TIMING_DRIVEN SETUP_MARGIN_PS
@@ -35,6 +35,8 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS PLACE_DENSITY TIMING_DR
 all: place
 
 include tests/checks.mk
+include tests/small.mk
+include flow/views.mk
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -43,12 +45,17 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-# The replay width is kept in a file that changes only with its value, so a new width resynthesizes.
+# The replay width and the synthesis settings are kept in a file that changes only with their
+# values, so a new width or setting resynthesizes and the settings of later stages don't.
+SYNTH_PARAMETERS := REPLAY_WIDTH=$(REPLAY_WIDTH) SYNTH_VT=$(SYNTH_VT) SYNTH_DELAY_PS=$(SYNTH_DELAY_PS) \
+  CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) DONT_USE="$(DONT_USE)" \
+  TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" PASS_BUFFER="$(PASS_BUFFER)" SYNTH_LIBS="$(SYNTH_LIBS)"
+
 $(BUILD)/synth.parameters: FORCE
 	@mkdir -p $(@D)
-	@echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" | cmp -s - $@ || echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" > $@
+	@echo '$(SYNTH_PARAMETERS)' | cmp -s - $@ || echo '$(SYNTH_PARAMETERS)' > $@
 
-$(BUILD)/synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/settings.mk $(SYNTH_LIBS) $(BUILD)/synth.parameters
+$(BUILD)/synth.v: $(RTL_FILES) design.json flow/synth.tcl $(SYNTH_LIBS) $(BUILD)/synth.parameters
 	@mkdir -p $(REPORTS) $(LOGS)
 	yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
 	@grep -A3 "Chip area" $(REPORTS)/synth_stat.txt | head -4
@@ -128,10 +135,55 @@ clean-flow:
 
 # CLOCK TREE
 .PHONY: cts
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER HOLD_MARGIN_PS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELL CTS_OPTIONS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_WIRE_LAYER HOLD_MARGIN_PS
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/open.tcl $(FUNC_SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_report.tcl flow/slack_report.tcl flow/open_corners.tcl $(FUNC_SDC)
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 	flow/check_log.sh $(LOGS)/4_cts.log
+
+# ROUTING
+.PHONY: route eco final gds
+export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
+STAGE_TCL := flow/open_corners.tcl flow/slack_report.tcl flow/clock_report.tcl $(FUNC_SDC)
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
+	flow/check_log.sh $(LOGS)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/open_corners.tcl
+	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
+	flow/check_log.sh $(LOGS)/5_2_route.log
+
+# The ECO stage mends the last misses on the routed database, and changes nothing without them.
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	flow/check_log.sh $(LOGS)/5_3_eco.log
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_TCL)
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+	flow/check_log.sh $(LOGS)/6_final.log
+	$(PYTHON_ODB) flow/image.py $@ $(REPORTS)/final.png
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+# The layer table's LEF paths count from the DEF's folder.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(BUILD))
+
+gds: $(BUILD)/final.gds
+
+# The memories have no layout of their own, so their cells stay empty in the GDS.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd out_file=$@ -r $(ORFS_UTIL)/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log

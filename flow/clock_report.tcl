@@ -32,7 +32,7 @@ proc write_clock_report {file_name} {
   set macro_masters [lmap inst $macros {[$inst getMaster] getName}]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq $::env(CLOCK_GATE_CELL) || $master in $macro_masters} continue
+    if {[string match ICG* $master] || $master in $macro_masters} continue
     dict for {clock time} [clock_arrivals $pin] {
       dict lappend sinks $clock register $time
     }

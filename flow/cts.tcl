@@ -1,5 +1,5 @@
 set input 3_place
-source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/open_corners.tcl
 set block [ord::get_db_block]
 set placed [llength [$block getInsts]]
 
@@ -34,11 +34,21 @@ foreach {iterm name} $macro_pins {
   $iterm disconnect
 }
 
+# CLOCK GATES
+# The RTL's gates are the weakest RVT cell. Each drives the root of a subtree, so it is swapped for
+# the stronger gate of the tree's Vt.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # CLOCK TREE
 # Dummy loads are left out, because the builder takes them from any inverter and Vt.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load {*}$::env(CTS_OPTIONS)
 set tree [expr {[llength [$block getInsts]] - $placed}]
 
 # Each macro goes on the nearest leaf below its own clock net.
@@ -57,7 +67,7 @@ proc tree_leaves {net} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+      } elseif {[[$inst getMaster] getName] ne $::env(CTS_GATE_CELL)} {
         incr sinks
       }
     }
@@ -164,49 +174,16 @@ set reports $::env(BUILD_DIR)/reports
 source $::env(FLOW_DIR)/clock_report.tcl
 write_clock_report $reports/cts_clocks.txt
 
-set summary [open $reports/cts_slack.txt w]
-puts $summary [format "%-10s %10s %10s %10s %10s %10s %10s" clock "setup wns" "setup tns" violators \
-  "hold wns" "hold tns" violators]
-# The last row covers every path group, the bounds on crossings and ports included.
-foreach name [concat [lmap clock [all_clocks] {get_name $clock}] all] {
-  set group [expr {$name eq "all" ? {} : [list -path_group $name]}]
-  set row [list $name]
-  foreach delay {max min} {
-    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths {*}$group -path_delay $delay \
-      -group_path_count 1] {get_property $path slack}]]
-    set total 0.0
-    set violators 0
-    foreach path [find_timing_paths {*}$group -path_delay $delay -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0] {
-      set total [expr {$total + [get_property $path slack]}]
-      incr violators
-    }
-    lappend row $worst $total $violators
-  }
-  puts $summary [format "%-10s %10.1f %10.1f %10d %10.1f %10.1f %10d" {*}$row]
-}
-close $summary
+source $::env(FLOW_DIR)/slack_report.tcl
+write_slack_report $reports/cts_slack.txt
+write_path_report $reports/cts_paths.txt
 
-set paths $reports/cts_paths.txt
-file delete $paths
-foreach delay {max min} {
-  report_checks -path_delay $delay -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $paths
-  report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $paths
-}
-
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-    incr cells
-  }
-}
 set counts [open $reports/cts_cells.txt w]
 puts $counts "clock tree buffers $tree"
 puts $counts "clock net repair buffers [expr {$tree_total - $tree}]"
 puts $counts "electrical and setup repair cells $setup_cells"
 puts $counts "hold buffers $hold_cells"
-puts $counts "placed cells $cells (no taps)"
+puts $counts "placed cells [placed_cells] (no taps)"
 close $counts
 
 puts [exec cat $reports/cts_clocks.txt]

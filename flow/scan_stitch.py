@@ -86,15 +86,23 @@ for clock, numbers in chains_of_clock.items():
         for previous, flop in zip(chain, chain[1:]):
             flop.findITerm("SI").connect(output_net(previous))
 
-        # scan_out was tied low until now: the tie cell goes and the port joins the last flop.
+        # scan_out was tied low until now. The port joins the last flop, and the tie cell and the
+        # buffers that synthesis put after it go.
         output = block.findBTerm(f"scan_out[{number}]")
-        old_net = output.getNet()
-        for iterm in list(old_net.getITerms()):
-            if iterm.getInst().getMaster().getName().startswith("TIELO"):
-                odb.dbInst_destroy(iterm.getInst())
+        net = output.getNet()
         output.connect(output_net(chain[-1]))
-        if not old_net.getITerms() and not old_net.getBTerms():
-            odb.dbNet_destroy(old_net)
+        while net is not None and not net.getBTerms():
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or len(net.getITerms()) != 1:
+                break
+            inst = drivers[0].getInst()
+            master = inst.getMaster().getName()
+            if not master.startswith(("TIELO", "BUF")):
+                break
+            upstream = inst.findITerm("A").getNet() if master.startswith("BUF") else None
+            odb.dbInst_destroy(inst)
+            odb.dbNet_destroy(net)
+            net = upstream
         lengths[number] = len(chain)
 
 print("scan_stitch: " + ", ".join(f"chain {number} {lengths[number]}" for number in sorted(lengths)))

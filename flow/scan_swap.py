@@ -10,7 +10,7 @@ block = db.getChip().getBlock()
 scan_enable = block.findBTerm("scan_en").getNet()
 
 with open(synchronizer_list) as listing:
-    synchronizers = tuple(line.strip() + "." for line in listing if line.strip())
+    synchronizers = tuple(line.strip() + ".stage" for line in listing if line.strip())
 
 
 def plain(name):

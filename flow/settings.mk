@@ -1,5 +1,7 @@
 # PLATFORM
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+ORFS_UTIL    := /opt/orfs/flow/util
+PYTHON_EXE   ?= python3
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -17,6 +19,8 @@ SLOW_LIBS    := $(foreach vt,$(VT_NAMES),\
                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# The fast corner (FF, 0.77 V, 0 C) joins from the clock tree on, for hold.
+FAST_LIBS    := $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 # Small cells are barred as in the platform. DFFHQx4 has no scan twin, and SDF and ICG cells
 # enter only through the scan swap and clock gating.
@@ -63,9 +67,12 @@ TIMING_DRIVEN    := 1
 SETUP_MARGIN_PS  := 0
 
 # CLOCK TREE
-# Clock buffers are LVT, the first Vt of the flow. Clock wires are estimated on M5.
-CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
+# Clock buffers are LVT, the first Vt of the flow. Clock wires are estimated on M5. The strong
+# buffers took the mean insertion from 500 to 451 ps against BUFx4 to BUFx12 (run P3).
+CTS_BUFFERS      := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
+CTS_GATE_CELL    := ICGx4_ASAP7_75t_L
+CTS_OPTIONS      :=
 # Registers a leaf buffer and the leaf's diameter in um
 CTS_CLUSTER_SIZE     := 30
 CTS_CLUSTER_DIAMETER := 80
@@ -73,3 +80,13 @@ CLOCK_WIRE_LAYER := M5
 # The 50 ps hold of the memories is in their Liberty. The margin covers the moves of the
 # legalization after hold repair.
 HOLD_MARGIN_PS   := 5
+
+# ROUTING
+# Clock nets start on M4, where the tree's wires were estimated.
+MIN_CLOCK_LAYER    := M4
+ROUTING_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS   := 64
+
+# FILL AND GDS
+FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+CELL_GDS   := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

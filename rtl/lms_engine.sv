@@ -58,7 +58,11 @@ module lms_engine #(
   localparam int GRADIENT = 7;
   localparam int STAGES   = 8;
 
-  logic gated_clk;
+  // Gated clocks, all opened by one enable: [0] the engine's own registers, queues and tap
+  // update, [1] the filter, [5:2] the gradient's four tap groups. One gate for all 2,301
+  // registers made a tree six levels deep (run P2).
+  localparam int GRADIENT_CLOCKS = 4;
+  logic [GRADIENT_CLOCKS+1:0] gated_clk;
   logic gate_enable;
 
   // WAITING WINDOW
@@ -161,7 +165,7 @@ module lms_engine #(
       cache_read_onu <= waiting_onu;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[0]) begin
     if (cache_read_done)
       start_entry <= cache_read_data[175:0];
   end
@@ -233,7 +237,7 @@ module lms_engine #(
       stage_valid <= {stage_valid[STAGES-2:0], fetch_active};
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[0]) begin
     stage_symbol[READ] <= fetch_symbol;
     stage_bank[READ]   <= fetch_bank;
     for (int stage = 1; stage < STAGES; stage++)
@@ -268,7 +272,7 @@ module lms_engine #(
     .ROW  (32),
     .LANES(LANES)
   ) u_sample_queue (
-    .clk     (gated_clk),
+    .clk     (gated_clk[0]),
     .append  (sample_append),
     .position(append_row_gap[1:0]),
     .row     (append_row),
@@ -280,7 +284,7 @@ module lms_engine #(
     .ROW  (64),
     .LANES(LANES)
   ) u_bit_queue (
-    .clk     (gated_clk),
+    .clk     (gated_clk[0]),
     .append  (bit_append),
     .position(append_word_gap[1:0]),
     .row     (bits_read_data),
@@ -295,7 +299,7 @@ module lms_engine #(
   lms_filter #(
     .LANES(LANES)
   ) u_filter (
-    .clk            (gated_clk),
+    .clk            (gated_clk[1]),
     .issue_samples  (issue_samples),
     .issue_bits     (issue_bits),
     .issue_valid    (stage_valid[ISSUE]),
@@ -346,9 +350,10 @@ module lms_engine #(
 
   lms_gradient #(
     .LANES       (LANES),
-    .UPDATE_LANES(UPDATE_LANES)
+    .UPDATE_LANES(UPDATE_LANES),
+    .CLOCK_GROUPS(GRADIENT_CLOCKS)
   ) u_gradient (
-    .clk            (gated_clk),
+    .clk            (gated_clk[GRADIENT_CLOCKS+1:2]),
     .error_step     (error_step),
     .gradient_sample(gradient_sample),
     .old_block      (old_block),
@@ -384,7 +389,7 @@ module lms_engine #(
   lms_update #(
     .UPDATE_LANES(UPDATE_LANES)
   ) u_update (
-    .clk           (gated_clk),
+    .clk           (gated_clk[0]),
     .gradient_sum  (gradient_sum),
     .gradient_carry(gradient_carry),
     .step_load     (block_end && first_block),
@@ -440,7 +445,7 @@ module lms_engine #(
   end
 
   // WRITE-BACK
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge gated_clk[0]) begin
     if (load_start)
       update_total <= start_entry[175:160];
     else if (update_done && update_total != '1)
@@ -481,11 +486,14 @@ module lms_engine #(
   // CLOCK GATE
   assign gate_enable = fetch_active || stage_valid != '0 || update_count != '0 || load_start || cache_read_done;
 
-  clock_gate u_clock_gate (
-    .clk      (clk),
-    .enable   (gate_enable),
-    .scan_en  (scan_en),
-    .gated_clk(gated_clk)
-  );
+  for (genvar g = 0; g < GRADIENT_CLOCKS + 2; g++) begin : g_clock_gate
+    (* keep *)
+    clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (gate_enable),
+      .scan_en  (scan_en),
+      .gated_clk(gated_clk[g])
+    );
+  end
 
 endmodule

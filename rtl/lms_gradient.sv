@@ -1,9 +1,12 @@
 // Gradient products and block accumulators of the LMS engine, kept in carry-save form.
 module lms_gradient #(
   parameter int LANES        = 2,
-  parameter int UPDATE_LANES = 1
+  parameter int UPDATE_LANES = 1,
+  // Each group of 16/CLOCK_GROUPS taps has its own gated clock, so that no clock gate drives
+  // more than about 400 registers (see the clock tree record of run P2).
+  parameter int CLOCK_GROUPS = 4
 ) (
-  input  logic                clk,
+  input  logic [CLOCK_GROUPS-1:0] clk,
 
   // GRADIENT STAGE
   input  logic signed [13:0]  error_step [LANES],
@@ -20,10 +23,10 @@ module lms_gradient #(
 
   // Sums stay in carry-save form until the tap update, so no stage has a
   // carry chain. The update adds the two rows of one tap at a time.
-  logic [25:0] accumulator_sum [16];
-  logic [25:0] accumulator_carry [16];
-  logic [25:0] finished_sum [16];
-  logic [25:0] finished_carry [16];
+  logic [15:0][25:0] accumulator_sum;
+  logic [15:0][25:0] accumulator_carry;
+  logic [15:0][25:0] finished_sum;
+  logic [15:0][25:0] finished_carry;
   logic [25:0] block_sum [16];
   logic [25:0] block_carry [16];
   logic [25:0] next_sum [16];
@@ -81,8 +84,11 @@ module lms_gradient #(
   end
 
   // ACCUMULATORS
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+  // Finished block totals shift out to the tap update.
+  localparam int GROUP_TAPS = 16 / CLOCK_GROUPS;
+
+  for (genvar k = 0; k < 16; k++) begin : g_register
+    always_ff @(posedge clk[k / GROUP_TAPS]) begin
       if (block_end) begin
         accumulator_sum[k]   <= next_sum[k];
         accumulator_carry[k] <= next_carry[k];
@@ -91,17 +97,14 @@ module lms_gradient #(
         accumulator_carry[k] <= block_carry[k];
       end
     end
-  end
 
-  // Finished block totals shift out to the tap update
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
+    always_ff @(posedge clk[k / GROUP_TAPS]) begin
       if (block_end) begin
         finished_sum[k]   <= block_sum[k];
         finished_carry[k] <= block_carry[k];
       end else if (k + UPDATE_LANES < 16) begin
-        finished_sum[k]   <= finished_sum[k + UPDATE_LANES];
-        finished_carry[k] <= finished_carry[k + UPDATE_LANES];
+        finished_sum[k]   <= finished_sum[(k + UPDATE_LANES) % 16];
+        finished_carry[k] <= finished_carry[(k + UPDATE_LANES) % 16];
       end
     end
   end

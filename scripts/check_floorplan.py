@@ -49,7 +49,7 @@ with open(arguments.settings) as makefile:
         if match:
             settings[match.group(1)] = match.group(2)
 with open(arguments.synchronizers) as listing:
-    synchronizers = tuple(line.strip() + "." for line in listing if line.strip())
+    synchronizers = tuple(line.strip() + ".stage" for line in listing if line.strip())
 
 failures = []
 

@@ -45,7 +45,7 @@ module merseburg_eqt_tb;
   localparam int AHB_TIMEOUT   = 3;
 
   localparam int  FRAME_CYCLES = 125000;
-  localparam real LANE_PERIOD  = 1.2797;
+  localparam real LANE_PERIOD  = 1.28;     // 781.25 MHz, nominal
   localparam real HOST_PERIOD  = 4.0;
   localparam real INGRESS_LIMIT = 12.0;
   localparam int  RING         = 1 << 18;

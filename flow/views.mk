@@ -1,0 +1,50 @@
+# HAND-OFF VIEWS
+VIEWS      := build/views
+VIEWS_DB   ?= $(BUILD)/final.odb
+VIEWS_SPEF ?= $(BUILD)/final.spef
+VIEWS_GDS  := $(BUILD)/final.gds
+# Each corner runs in a session of its own with one thread, so the three can run side by side.
+VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+
+# Typical twins (TT, 0.70 V, 25 C) of the slow libraries
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+ss_LIBS := $(SLOW_LIBS)
+tt_LIBS := $(TYPICAL_LIBS)
+ff_LIBS := $(FAST_LIBS)
+
+CORNER_VIEWS := $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).lef
+TIMING_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
+
+.PHONY: views timing-views
+
+views: $(TIMING_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds
+
+timing-views: $(TIMING_VIEWS)
+
+# write_timing_model adds the driving cell of a clock port to every arc of that clock, so the
+# models are built from a copy of the constraints whose driving cell leaves out the clock ports.
+$(VIEWS)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
+	test "$$(grep -c '^set_driving_cell' $@)" = "$$(grep -c '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $@)"
+
+$(VIEWS)/$(TOP)_ss.lib $(CORNER_VIEWS) &: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl $(SLOW_LIBS) $(MACRO_LIBS)
+	VIEWS_CORNER=ss VIEWS_LIBS="$(ss_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS)/ss.log flow/views.tcl
+	flow/check_log.sh $(VIEWS)/ss.log
+
+$(VIEWS)/$(TOP)_tt.lib: $(TYPICAL_LIBS)
+$(VIEWS)/$(TOP)_ff.lib: $(FAST_LIBS)
+
+$(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib: $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl $(MACRO_LIBS)
+	VIEWS_CORNER=$* VIEWS_LIBS="$($*_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS)/$*.log flow/views.tcl
+	flow/check_log.sh $(VIEWS)/$*.log
+
+$(VIEWS)/$(TOP).spef: $(VIEWS_SPEF)
+	cp $< $@
+
+$(VIEWS)/$(TOP).gds: $(VIEWS_GDS)
+	cp $< $@
