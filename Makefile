@@ -37,6 +37,8 @@ all: place
 include tests/checks.mk
 include tests/small.mk
 include flow/views.mk
+include tests/timing.mk
+include tests/scan.mk
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v

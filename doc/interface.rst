@@ -227,7 +227,8 @@ grant's window is not open, or the grant is retired in that cycle) counts in
 
 A paired grant starts a burst of ``grant_length`` aligned words, the marker word
 being word 0. The burst ends after its last word, at the next ``eq_marker``, or
-at a loss of lock, whichever comes first.
+at a loss of lock, whichever comes first. A ``grant_length`` of 0 or 1 gives a
+burst of the marker word alone, which ends with that word.
 
 Capture
 -------

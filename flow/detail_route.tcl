@@ -7,7 +7,7 @@ set reports $::env(BUILD_DIR)/reports
 # Signals and clocks stay on M2 to M7. M8 and M9 hold only the supply straps.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+detailed_route \
   -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_db $::env(BUILD_DIR)/5_2_route.odb

@@ -53,7 +53,7 @@ if {$setup < 0 || $hold < [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]} {
   }
   puts "ECO: [dict size $touched] nets rerouted"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  detailed_route \
     -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 } else {
   puts "ECO: no miss, nothing changed"

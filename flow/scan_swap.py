@@ -17,6 +17,29 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# SYNCHRONIZER STAGES
+# Synthesis may name a second stage after the synchronizer's output net, so second stages are
+# also found as the flops that a first stage reaches through at most two gates.
+def flop_loads(net, depth):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("DFF"):
+            found.append(inst)
+        elif depth > 0 and inst.getFirstOutput() is not None and inst.getFirstOutput().getNet() is not None:
+            found.extend(flop_loads(inst.getFirstOutput().getNet(), depth - 1))
+    return found
+
+
+stages = set()
+for inst in block.getInsts():
+    if plain(inst.getName()).startswith(synchronizers) and inst.getMaster().getName().startswith("DFF"):
+        stages.add(inst.getName())
+        if ".stage1" in plain(inst.getName()):
+            stages.update(load.getName() for load in flop_loads(inst.findITerm("QN").getNet(), 2))
+
 # FLOP SWAP
 # DFFHQN and SDFH share D, CLK and QN, and in functional mode SDFH's QN follows D as DFFHQN's
 # does. Synchronizer flops keep their plain cell and stay off the chains.
@@ -26,7 +49,7 @@ for inst in list(block.getInsts()):
     match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(L|R|SL)", inst.getMaster().getName())
     if not match:
         continue
-    if plain(inst.getName()).startswith(synchronizers):
+    if inst.getName() in stages:
         kept += 1
         continue
     master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")

@@ -216,14 +216,35 @@ def scan_enable_source(net):
     return None
 
 
+def first_stage_behind(iterm, depth):
+    # A flop whose D reaches a synchronizer's first stage within a few gates or buffers
+    net = iterm.getNet()
+    if net is None:
+        return False
+    for driver in net.getITerms():
+        if not driver.isOutputSignal():
+            continue
+        inst = driver.getInst()
+        if inst.getMaster().getName().startswith(("DFF", "SDF")):
+            return ".stage1" in plain(inst.getName()) and plain(inst.getName()).startswith(synchronizers)
+        if depth > 0:
+            return any(first_stage_behind(pin, depth - 1) for pin in inst.getITerms() if pin.isInputSignal())
+    return False
+
+
+def is_stage(inst):
+    name = plain(inst.getName())
+    return name.startswith(synchronizers) or first_stage_behind(inst.findITerm("D"), 3)
+
+
 scan_flops = []
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     name = plain(inst.getName())
     if master.startswith("DFFHQN"):
-        check(name.startswith(synchronizers), f"{name} is a plain flop outside the synchronizers")
+        check(is_stage(inst), f"{name} is a plain flop outside the synchronizers")
     if master.startswith("SDFH"):
-        check(not name.startswith(synchronizers), f"synchronizer flop {name} was swapped to a scan flop")
+        check(not is_stage(inst), f"synchronizer flop {name} was swapped to a scan flop")
         check(scan_enable_source(inst.findITerm("SE").getNet()) == "scan_en", f"{name} has SE off scan_en")
         scan_flops.append(inst)
     if master.startswith("ICG"):

@@ -2922,6 +2922,27 @@ module merseburg_eqt_tb;
     check_counters("tap set timing");
     end_group();
 
+    // A grant_length of 0 gives a burst without words, so it has ended by the cycle
+    // after its marker pairs. The next set must then be offered before its window opens.
+    begin_group("zero-length grant");
+    burst_a = plan_burst(1, -1, 4'hF, 400.0, 60);
+    burst_b = plan_burst(40, -1, 4'hF, 0.0, 60);
+    grant_burst_length(burst_a, 33, 0, 1'b0, 0, grant);
+    grant_burst(burst_b, 34, 0, 1'b0, grant_b);
+    wait_burst_done(burst_b, 4000);
+    offer = -1;
+    for (int index = 0; index < offer_count; index++) begin
+      if (offer_grant[index] == grant_b)
+        offer = index;
+    end
+    check(offer >= 0, "set after the zero-length burst offered");
+    if (offer >= 0)
+      check(offer_taken[offer] && offer_start[offer] < burst_marker_time[burst_b] - tolerance_model * core_period,
+            $sformatf("set after the zero-length burst offered at %0.1f ns, window of its grant opened at %0.1f ns",
+                      offer_start[offer], burst_marker_time[burst_b] - tolerance_model * core_period));
+    check_counters("zero-length grant");
+    end_group();
+
     // A one-word burst followed at once by an ungranted marker, which must not pair
     // with the next grant in the cycle in which that grant becomes the oldest. The
     // two markers meet in consecutive cycles only on some lane phases, so the case

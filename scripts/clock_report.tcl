@@ -1,0 +1,93 @@
+# LIBRARIES
+# Standard cells come first, so the session's units are ps and fF. The memories have one
+# Liberty view, which serves every corner.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib [concat $::env(REPORT_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# DATABASE AND PARASITICS
+read_db $::env(REPORT_DB)
+if {$::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(REPORT_SPEF)
+  set parasitics "read from $::env(REPORT_SPEF)"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  estimate_parasitics -placement
+  set parasitics "placement estimate, no SPEF"
+}
+
+# CONSTRAINTS
+# The SDC picks the reference registers of the port budgets from propagated latencies only
+# when it is told that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_report.tcl
+sta::worst_slack_cmd max
+
+# CLOCK SINKS
+# Clock gates are no sinks, their registers are. The timer counts the memories' read clocks as
+# registers but not the register files' write clocks, so every memory clock pin is added from
+# the database.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(CLOCK_GATE_CELL)} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+}
+
+set arrivals {}
+foreach pin [dict values $sinks] {
+  dict for {clock time} [clock_arrivals $pin] {
+    dict lappend arrivals $clock $time
+  }
+}
+
+# INSERTION AND SKEW
+set rows {}
+foreach clock [get_clocks {core_clk lane_clk*}] {
+  set name [get_name $clock]
+  if {![dict exists $arrivals $name]} {
+    error "clock_report: $name reaches no register or memory clock pin"
+  }
+  set times [dict get $arrivals $name]
+  lappend rows $name [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT_PS)
+set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set report [open $::env(REPORT_FILE) w]
+puts $report "Clock insertion and skew at $::env(REPORT_CORNER), $::env(REPORT_DB)"
+puts $report "Parasitics: $parasitics"
+puts $report "Late rising arrival at register and memory clock pins, counted from the edge at the clock pin"
+puts $report "and including the SDC's driving cell, in ps. Limits: insertion $insertion_limit, skew $skew_limit"
+puts $report ""
+puts $report [format "%-10s %6s %9s %9s %8s  %s" clock sinks "min" "max" skew result]
+set failures 0
+foreach {name count low high} $rows {
+  set skew [expr {$high - $low}]
+  set result pass
+  if {$high > $insertion_limit || $skew > $skew_limit} {
+    set result FAIL
+    incr failures
+  }
+  puts $report [format "%-10s %6d %9.1f %9.1f %8.1f  %s" $name $count $low $high $skew $result]
+}
+close $report
+
+puts [exec cat $::env(REPORT_FILE)]
+if {$failures} {
+  puts "clock_report: $failures clocks over their limits at $::env(REPORT_CORNER)"
+  exit 1
+}
