@@ -161,6 +161,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/open_cor
 	flow/check_log.sh $(LOGS)/5_2_route.log
 
 # The ECO stage mends the last misses on the routed database, and changes nothing without them.
+# Its incremental detailed route still crashes (run P4), so the final database does not take it yet.
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_TCL)
@@ -170,7 +171,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_TCL)
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 final: $(BUILD)/final.odb
 
-$(BUILD)/final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_TCL)
+$(BUILD)/final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl $(STAGE_TCL)
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 	flow/check_log.sh $(LOGS)/6_final.log
 	$(PYTHON_ODB) flow/image.py $@ $(REPORTS)/final.png

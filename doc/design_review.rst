@@ -88,7 +88,7 @@ First review
      - ``+test=skew``: ``FIGURE ingress_ns`` at 24-word skew and several lane
        phases, goal ``bench_max_ingress_ns``. Latency from routed clock
        insertion in the first routed run
-     - 8.56 ns (B1); routed figure not yet run
+     - 8.56 ns (B1); 10.92 ns at SS with routed clock insertion (P4, make check-ingress)
    * - DR7
      - Lock dropped when a held lane had more than 24 words waiting. The late
        lane's marker is seen up to 4.8 ns after its write, so skews of 23 and 24
@@ -150,8 +150,9 @@ First review
        Liberty and the workload, covers the basis for every active macro and is
        marked as an estimate.
      - signoff power and ir on the workload, with the per-macro figures of
-       power/instances.tsv compared with 2.5 and 1.5 mW in the run record
-     - not yet run
+       power/instances.tsv compared with 2.5 and 1.5 mW by ``make check-macro-power``
+     - P4: macros 22.5 mW of 47.0 mW, IR drop 1.92%; each fakeram at most
+       0.17 mW, each register file 4.93 to 4.95 mW, over 1.5 mW (open)
 
 The runs ``+test=reset_lane``, ``+test=reset_host`` and ``+test=reset_all``
 cover no finding of the first review. They test the reset rules of the Merseburg-EQT interface

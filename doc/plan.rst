@@ -373,6 +373,17 @@ estimate, so ``REPLAY_WIDTH`` is 1. Cells and macros of the width-1 netlist take
 of 220.8 x 159.8 um (35,285 um2). The west band is 36 um in that outline, which
 leaves about 23 um for the LMS band. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. The last change split the
+LMS engine's clock gate in six, after the clock tree of run P2 showed one gate of
+2,301 registers setting the core clock's insertion. With the frozen RTL, cells and
+macros of the synthesized netlist take 17,981 um2. At 54% the core is 216.00 x
+155.52 um (33,592 um2) and the die 220.32 x 159.84 um, so ``die_area_um2`` is
+35,216. Any later RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it in runs/.
+
 Ingress latency
 ~~~~~~~~~~~~~~~
 

@@ -24,12 +24,31 @@ foreach inst [$block getInsts] {
 }
 
 if {$setup < 0 || $hold < [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_ADJUSTMENT)
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en scan_in*}]
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+  # Cells that kept their place and size are locked, so that legalization moves only the new and
+  # resized ones and the rest of the routing stays.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
   set touched {}
@@ -52,7 +71,9 @@ if {$setup < 0 || $hold < [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]} {
     }
   }
   puts "ECO: [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  # The incremental route cannot rip up settled nets, so a little overflow is left to the
+  # detailed router.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
   detailed_route \
     -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 } else {

@@ -88,5 +88,7 @@ ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS   := 64
 
 # FILL AND GDS
-FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+# Each Vt's rows of implant need fill of their own Vt.
+FILL_CELLS := $(foreach tag,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
+                $(cell)_ASAP7_75t_$(tag)))
 CELL_GDS   := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

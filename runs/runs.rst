@@ -7,7 +7,8 @@ Flow runs
 Timing is at SS (0.63 V, 100 C) with 5% OCV, the specified uncertainties and ideal
 clocks, from the placed database's own report (``build/flow/reports``). Hold is
 with ideal clocks and no hold repair. Area is the standard-cell area without taps.
-Overflow and DRC count wait for routing.
+Overflow and DRC count wait for routing. P2 and P3 have propagated clocks and hold repair, and
+P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,24 @@ Overflow and DRC count wait for routing.
      - not routed
      - not routed
      - 42,357 placed (626 tree buffers, 2,712 hold buffers)
+   * - P3
+     - split LMS gate, the commit that adds p3_cts.rst
+     - clock tree trials on one placed database
+     - best trial +3.7 / 0; insertion 451 ps mean, skew 132 ps
+     - lane insertion at most 107.9 ps
+     - +1.8 (SS only)
+     - not routed
+     - not routed
+     - about 41,900 placed
+   * - P4
+     - the commit that adds p4_full.rst, final database without the ECO stage
+     - GDS and the whole sign-off run, both modes, SS, TT and FF
+     - +6.9 at SS with extracted parasitics; core_clk insertion 515 ps, skew 117 ps at SS
+     - +729.6 (lane clocks)
+     - func -5.4 (FF), shift -55.7 (SS)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 48,444 placed, 6,709 um2
 
 Function runs
 -------------
@@ -76,13 +95,18 @@ Function runs
    * - C1
      - ``signoff run --only coverage``
      - pass; lines 97.3%, branches 97.0% (c1_coverage.txt)
+   * - B2, M2, C2
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the frozen RTL
+     - pass; lines 97.0%, branches 97.0%, mutants 30 of 30, control 20 of 20
+       after the zero-length grant case (one control survivor before it)
    * - F1
      - ``make check-lms-widths check-four-state`` and their negative targets
      - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
        both negative targets fail as intended
 
-P0 is described in p0_replay_width.rst, P1 in p1_placement.rst and P2 in
-p2_cts.rst. A rehearsal
+P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
+p2_cts.rst, P3 in p3_cts.rst and P4 in p4_full.rst, with report excerpts in
+p4_signoff_excerpts.txt and the routed layout in final.png. A rehearsal
 of CI on a clean clone of commit dd17a55 (``bash .ci/run``, empty HOME) passed in
 16 minutes and gave P1's placement figures to the last digit. B1, M1, C1 and
 F1 ran on the tree of the landing commit.
