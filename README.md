@@ -61,7 +61,7 @@ It runs `signoff run signoff/merseburg_eqt.toml --only lock,design,bench,mutants
 the reference model's self-checks, the LMS width comparison and the
 four-state reset run, the flow through placement (`make place`), the floorplan
 and scan check with its negative case, and `signoff run --early` on the placed
-database. On a clean clone with an empty HOME it took 19 minutes. The routed
+database. On a clean clone of commit 5bd5619 with an empty HOME it passed in 18 minutes. The routed
 flow and the whole sign-off run take about three hours and are run by hand:
 
     make gds views
