@@ -41,6 +41,8 @@ include tests/small.mk
 include flow/views.mk
 include tests/timing.mk
 include tests/scan.mk
+include tests/tap_zero.mk
+include eco/tap_zero/eco.mk
 
 # STAGE STAMPS
 # A stage's stamp holds the hashes of its scripts and input files and the values of the settings

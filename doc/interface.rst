@@ -115,7 +115,7 @@ from registers of their clock domain.
    * - ``tap_data`` [159:0]
      - out
      - core_clk
-     - 16 taps of 10 bits, tap k in bits [10k+9:10k]
+     - 16 taps of 10 bits, tap k in bits [10k+9:10k], 0 while ``tap_valid`` is 0
    * - ``hclk``, ``hresetn``
      - in
      -
@@ -367,6 +367,19 @@ or retired in its first cycle as the oldest grant, before any offer, is not
 counted. A set that has counted in ``TAP_LATE`` is never offered, even if the
 window closes again (for example after ``TOLERANCE`` is lowered). A grant that arrives
 while its ONU's window is being replayed gets the cached (older) taps.
+
+``tap_data`` is 0 in every core cycle in which ``tap_valid`` is 0, so the taps are
+seen only while a set is offered. This holds however the offer ends: taken,
+withdrawn as late, dropped with its grant by a queue flush, or ended by core
+reset, and also for a set that is never offered. A grant is never retired while
+its set is offered, because its window opens first and the offer is then
+withdrawn as late. Core reset clears ``tap_valid`` at the first ``core_clk``
+rising edge at which ``core_rst_n`` is low, since the reset synchronizer asserts
+its output asynchronously, and ``tap_data`` is 0 from that edge on.
+
+Release 1.0 differs here. Its ``tap_data`` holds the last set read from the
+cache while ``tap_valid`` is 0, and is unknown from power-up until the first
+offer. Release 1.1 gates the held set with ``tap_valid``.
 
 AHB-Lite slave
 --------------

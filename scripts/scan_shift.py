@@ -13,6 +13,7 @@ parser.add_argument("--macros", nargs="+", default=["macros/fakeram_256x64.sv", 
 parser.add_argument("--extra", type=int, default=64, help="cycles shifted beyond the longest chain of a clock")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--spoil", action="store_true")
+parser.add_argument("--models-only", metavar="FILE", help="write the cell models of the netlist to FILE and stop")
 arguments = parser.parse_args()
 
 out = Path(arguments.out).resolve()
@@ -476,6 +477,12 @@ models_text, models, missing = read_models(arguments.cells, masters - set(macro_
 output_pins = {master: outputs_of(body) for master, body in {**models, **macro_models}.items()}
 if missing:
     fail(f"no simulation model for {', '.join(missing)}")
+if arguments.models_only:
+    if missing:
+        sys.exit(1)
+    Path(arguments.models_only).write_text(models_text)
+    print(f"scan_shift: models of {len(models)} cells written to {arguments.models_only}")
+    sys.exit(0)
 chains, off_chain, scan_count = trace(netlist, output_pins)
 netlist_path = Path(arguments.netlist)
 

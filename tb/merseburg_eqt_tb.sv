@@ -194,6 +194,10 @@ module merseburg_eqt_tb;
       end_group();
     $display("NOTE aligned words %0d, bursts %0d, grants %0d, tap sets %0d, write-backs %0d, locks %0d",
              eq_words, burst_count, grant_count, offer_count, trainings_done, locks_seen);
+`ifdef TAP_ZERO
+    $display("NOTE tap_data zero in %0d cycles with tap_valid low, offers ended %0d, cut by core reset %0d",
+             tap_zero_cycles, offers_ended, offers_cut_by_reset);
+`endif
     if (failure_count == 0)
       $display("BENCH PASS");
     else
@@ -1236,6 +1240,51 @@ module merseburg_eqt_tb;
     end
     tap_ready = ($urandom_range(99) < tap_ready_percent);
   end
+
+`ifdef TAP_ZERO
+  // TAP DATA WHILE TAP_VALID IS LOW
+  // Checked from the first core edge with core_rst_n low, at which tap_valid is cleared.
+  // Before that edge the start state is random in gate-level runs.
+  bit tap_zero_armed = 1'b0;
+  bit tap_zero_reported = 1'b0;   // one report for each stretch with tap_valid low
+  bit tap_valid_before = 1'b0;
+  int tap_zero_cycles = 0;
+  int offers_ended = 0;
+  int offers_cut_by_reset = 0;
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    in_reset = !core_rst_n;
+    if (in_reset)
+      tap_zero_armed = 1'b1;
+    #0.1;
+    if (tap_zero_armed) begin
+      if (tap_valid === 1'b1) begin
+        tap_zero_reported = 1'b0;
+      end else begin
+        tap_zero_cycles++;
+        if (tap_valid_before && in_reset)
+          offers_cut_by_reset++;
+        else if (tap_valid_before)
+          offers_ended++;
+        if (tap_data !== '0 && !tap_zero_reported) begin
+          tap_zero_reported = 1'b1;
+          check(1'b0, $sformatf("tap_data while tap_valid is low: expected 0, seen %h", tap_data));
+        end
+      end
+      tap_valid_before = (tap_valid === 1'b1);
+    end
+  end
+
+  task automatic wait_offer_open(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!offer_open && waited < limit_cycles) begin
+      core_step(1);
+      waited++;
+    end
+  endtask
+`endif
 
   // AHB MASTER
   int host_reset_epoch = 0;
@@ -2553,6 +2602,12 @@ module merseburg_eqt_tb;
       core_reset_at_step(position % 4, position);
     check_offers_settled("tap sets after the short core resets");
     end_group();
+`ifdef TAP_ZERO
+
+    begin_group("tap set cut by a core reset, next one offered at once");
+    tap_set_across_core_reset();
+    end_group();
+`endif
   endtask
 
   // A TOLERANCE write in flight meets a core reset of exactly 32 cycles, asserted in the
@@ -2620,6 +2675,35 @@ module merseburg_eqt_tb;
     lock_lanes(1);
     check_counters(label);
   endtask
+
+`ifdef TAP_ZERO
+  // tap_ready is held low, so the offer is still up when core_rst_n falls. The grant at the
+  // first edge that takes grants after the release is offered within a few cycles.
+  task automatic tap_set_across_core_reset();
+    int grant;
+    int cut_before;
+    int first_offer;
+    real released;
+    tap_ready_percent = 0;
+    cut_before = offers_cut_by_reset;
+    drive_grant(90, 0, (frame_timer + 20000) % FRAME_CYCLES, 40, 1'b0, 1'b1, grant);
+    wait_offer_open(40);
+    check(offer_open, "tap set of ONU 90 offered before the core reset");
+    core_step(3);
+    core_reset_pulse(32);
+    released = $realtime;
+    check(offers_cut_by_reset == cut_before + 1, "core reset ends the offer of ONU 90");
+
+    tap_ready_percent = 100;
+    first_offer = offer_count;
+    core_step(2);
+    drive_grant(91, 0, (frame_timer + 20000) % FRAME_CYCLES, 40, 1'b0, 1'b1, grant);
+    core_step(12);
+    check(offer_count > first_offer && offer_onu[first_offer] == 91 && offer_start[first_offer] < released + 12.0 * core_period,
+          $sformatf("tap set of ONU 91 offered within 12 cycles of the release, %0d offers since", offer_count - first_offer));
+    check_offers_settled("tap set after the core reset");
+  endtask
+`endif
 
   task automatic train_window_simple(input int onu, input int tag, input int window, output int burst);
     int grant;
@@ -3170,6 +3254,41 @@ module merseburg_eqt_tb;
     expected_count[WINDOWS_DISCARDED] += trainings_in_round;
   endtask
 
+`ifdef TAP_ZERO
+  // tap_ready is held low, so the first offer is still up when an overflow flushes the queue,
+  // which drops it without counting it late. The second is up when a grant_frame pulse ends
+  // the frame, which opens its grant's window: the offer is withdrawn as late, and the grant
+  // is retired as missed in the next cycle.
+  task automatic tap_sets_ended_by_grants();
+    int grant;
+    int withdrawn_before;
+    tap_ready_percent = 0;
+    withdrawn_before = withdrawals;
+    overflow_round(150, 0, 0, 1'b1);
+    core_step(10);
+    check(withdrawals == withdrawn_before + 1, "tap set of ONU 150 dropped by the overflow");
+    reg_write(ADDR_STICKY, 32'h10);
+    check_counters("tap set dropped by the overflow");
+
+    grant_frame = 1'b1;
+    core_step(1);
+    grant_frame = 1'b0;
+    drive_grant(160, 0, 2000, 40, 1'b0, 1'b1, grant);
+    wait_offer_open(40);
+    check(offer_open, "tap set of ONU 160 offered");
+    grant_frame = 1'b1;
+    core_step(1);
+    grant_frame = 1'b0;
+    expected_count[TAP_LATE]++;
+    expected_count[GRANTS_MISSED]++;
+    core_step(10);
+    check(withdrawals == withdrawn_before + 2, "tap set of ONU 160 withdrawn at the frame restart");
+    tap_ready_percent = 100;
+    check_counters("tap set withdrawn at the frame restart");
+    check_offers_settled("tap sets ended by their grants");
+  endtask
+`endif
+
   task automatic run_grants();
     int window [8];
     int burst;
@@ -3418,6 +3537,12 @@ module merseburg_eqt_tb;
     end
     check_offers_settled("every offer accounted");
     end_group();
+`ifdef TAP_ZERO
+
+    begin_group("tap sets ended by their grants");
+    tap_sets_ended_by_grants();
+    end_group();
+`endif
   endtask
 
   // DECODER STREAM

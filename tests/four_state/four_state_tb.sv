@@ -134,13 +134,22 @@ module four_state_tb;
 
   // X AND Z WATCH
   // Outputs are sampled in the middle of each cycle of their clock
+`ifdef TAP_ZERO
+  localparam int OUTPUTS = 8;
+`else
   localparam int OUTPUTS = 7;
+`endif
 
   int    bad_cycles [OUTPUTS];
   int    first_bad [OUTPUTS];
   int    core_cycle = 0;
   int    host_cycle = 0;
+`ifdef TAP_ZERO
+  string names [OUTPUTS] = '{"eq_valid", "eq_marker", "dec_ready", "tap_valid", "scan_out", "hreadyout", "hresp",
+                             "tap_data"};
+`else
   string names [OUTPUTS] = '{"eq_valid", "eq_marker", "dec_ready", "tap_valid", "scan_out", "hreadyout", "hresp"};
+`endif
 
   initial begin
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -164,7 +173,13 @@ module four_state_tb;
       watch(1, 13'(eq_marker), core_cycle);
       watch(2, 13'(dec_ready), core_cycle);
       watch(3, 13'(tap_valid), core_cycle);
+`ifndef NETLIST
       watch(4, scan_out, core_cycle);
+`endif
+`ifdef TAP_ZERO
+      // Any unknown bit of tap_data makes its parity unknown
+      watch(7, 13'(^tap_data), core_cycle);
+`endif
     end
   end
 
@@ -209,6 +224,13 @@ module four_state_tb;
     wait (core_checked);
     repeat (RUN_CYCLES) @(posedge core_clk);
     for (int index = 0; index < OUTPUTS; index++) begin
+`ifdef NETLIST
+      // Each chain ends on a register without reset, so scan_out follows its value
+      if (names[index] == "scan_out") begin
+        $display("NOT WATCHED scan_out, which follows the last register of its chain in a netlist");
+        continue;
+      end
+`endif
       if (bad_cycles[index] == 0) begin
         passed++;
         $display("PASS %s never X or Z", names[index]);

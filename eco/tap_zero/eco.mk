@@ -1,0 +1,145 @@
+# RELEASE 1.1: TAP_DATA READS ZERO WHILE TAP_VALID IS LOW
+# A functional ECO on release 1.0's routed final database (eco/tap_zero/README.rst).
+# Release 1.0's flow, stages and sign-off are untouched; everything of release 1.1 is built
+# under ECO_DIR.
+ECO_DIR       := build/eco_tap_zero
+ECO_RTL       := $(ECO_DIR)/rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_SIGNOFF   := signoff/merseburg_eqt_tap_zero.toml
+
+.PHONY: eco-tap-zero-rtl eco-tap-zero-synth
+
+# PATCHED RTL
+# A copy of rtl/ with the unified patch applied, and the design file that names it.
+eco-tap-zero-rtl: $(ECO_DESIGN)
+
+$(ECO_RTL)/patched: $(RTL_FILES) eco/tap_zero/rtl.patch
+	rm -rf $(ECO_RTL)
+	@mkdir -p $(ECO_RTL)
+	cp $(RTL_FILES) $(ECO_RTL)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < eco/tap_zero/rtl.patch
+	touch $@
+
+$(ECO_RTL_FILES): $(ECO_RTL)/patched
+
+$(ECO_DESIGN): design.json eco/tap_zero/design.py $(ECO_RTL)/patched
+	python3 eco/tap_zero/design.py design.json $(ECO_RTL) $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The project's synthesis script on the patched copy, in a folder of its own, so that it runs
+# beside release 1.0's flow. Its netlist is files.synth of release 1.1, and the source of the
+# port cones that the ECO stage copies into release 1.0's final database.
+ECO_SYNTH := $(ECO_DIR)/synth
+
+eco-tap-zero-synth: $(ECO_SYNTH)/synth.v
+
+$(ECO_SYNTH)/synth.v: $(ECO_RTL)/patched flow/synth.tcl $(SYNTH_LIBS)
+	@mkdir -p $(ECO_SYNTH)/reports
+	BUILD_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -c flow/synth.tcl -l $(ECO_SYNTH)/synth.log
+	@grep -A3 "Chip area" $(ECO_SYNTH)/reports/synth_stat.txt | head -4
+
+# ECO STAGE
+# Starts from release 1.0's final database and its extracted parasitics. Each step keeps a
+# content stamp, as the flow's stages do.
+ECO_AND_CELL        := AND2x2_ASAP7_75t_L
+ECO_AND_SIZES       := AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L
+ECO_VALID_ROOT_CELL := BUFx8_ASAP7_75t_L
+ECO_VALID_LEAF_CELL := BUFx4f_ASAP7_75t_L
+ECO_BUFFER_SIZES    := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# AND inputs that one leaf buffer of the tap_valid tree drives
+ECO_VALID_LOADS     := 20
+export ECO_DIR ECO_AND_CELL ECO_AND_SIZES ECO_VALID_ROOT_CELL ECO_VALID_LEAF_CELL ECO_BUFFER_SIZES
+export ECO_VALID_LOADS MACRO_LEFS
+
+ECO_STAMP = @BUILD_DIR=$(ECO_DIR) flow/stamp.sh $@ $(filter-out FORCE,$^) -- \
+  $(foreach setting,$(call script_settings,$(filter-out FORCE,$^)),"$(setting)=$($(setting))")
+ECO_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: eco-tap-zero
+
+eco-tap-zero: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/cones.json: $(ECO_SYNTH)/synth.v eco/tap_zero/cones.py $(SYNTH_LIBS)
+	python3 eco/tap_zero/cones.py --netlist $< --liberty $(SYNTH_LIBS) $(SEQ_LIBS) --out $@
+
+# Cells and nets
+$(ECO_DIR)/1_edit.stamp: $(BUILD)/final.odb $(BUILD)/final.spef $(ECO_DIR)/cones.json \
+  eco/tap_zero/edit.tcl flow/open_corners.tcl flow/slack_report.tcl $(FUNC_SDC) FORCE
+	$(ECO_STAMP)
+
+$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp
+	@mkdir -p $(ECO_DIR)/logs
+	$(ECO_OPENROAD) -log $(ECO_DIR)/logs/1_edit.log eco/tap_zero/edit.tcl
+	flow/check_log.sh $(ECO_DIR)/logs/1_edit.log
+
+# Route of the changed nets, every other wire held
+$(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.odb eco/tap_zero/route_held.py FORCE
+	$(ECO_STAMP)
+
+$(ECO_DIR)/2_route.def: $(ECO_DIR)/2_route.stamp
+	$(PYTHON_ODB) -threads $(THREADS) eco/tap_zero/route_held.py $(ECO_DIR)/1_edit.def \
+	  $(ECO_DIR)/changed_nets.txt $@ $(ECO_DIR)/reports 2>&1 | tee $(ECO_DIR)/logs/2_route.log
+	flow/check_log.sh $(ECO_DIR)/logs/2_route.log
+
+$(ECO_DIR)/3_spliced.def: $(ECO_DIR)/2_route.def eco/tap_zero/splice.py
+	python3 eco/tap_zero/splice.py $(ECO_DIR)/1_edit.def $< $(ECO_DIR)/changed_nets.txt $@
+
+# Fill, supplies, database, netlist and parasitics
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/3_spliced.def eco/tap_zero/finish.tcl eco/tap_zero/report.tcl \
+  flow/open_corners.tcl flow/slack_report.tcl flow/clock_report.tcl $(FUNC_SDC) FORCE
+	$(ECO_STAMP)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	$(ECO_OPENROAD) -log $(ECO_DIR)/logs/4_finish.log eco/tap_zero/finish.tcl
+	flow/check_log.sh $(ECO_DIR)/logs/4_finish.log
+	$(ECO_OPENROAD) -log $(ECO_DIR)/logs/5_report.log eco/tap_zero/report.tcl
+	flow/check_log.sh $(ECO_DIR)/logs/5_report.log
+	$(PYTHON_ODB) flow/image.py $@ $(ECO_DIR)/reports/final.png
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+
+# GDS, as release 1.0's. The layer table's LEF paths count from the DEF's folder.
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -rd out_file=$@ -r $(ORFS_UTIL)/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/6_gds.log
+
+# FOUR-STATE RESET RUN ON THE NETLIST
+# The reset run of tests/four_state with TAP_ZERO, which also watches tap_data, on the ECO's
+# final netlist. NETLIST leaves out scan_out, which follows the last register of each chain. Release 1.0's final netlist leaves tap_data unknown until the first offer, so
+# the same run must fail there on tap_data alone.
+ECO_FOUR_DIR := $(ECO_DIR)/four_state
+
+.PHONY: check-tap-zero-four-state check-tap-zero-four-state-negative
+
+$(ECO_FOUR_DIR)/%/cells.v: $(ECO_FOUR_DIR)/%/netlist.v scripts/scan_shift.py
+	python3 scripts/scan_shift.py --netlist $< --out $(@D) --models-only $@
+
+$(ECO_FOUR_DIR)/release_1_1/netlist.v: $(ECO_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FOUR_DIR)/release_1_0/netlist.v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FOUR_DIR)/%/four_state.vvp: $(ECO_FOUR_DIR)/%/cells.v $(ECO_FOUR_DIR)/%/netlist.v \
+  tests/four_state/four_state_tb.sv $(MACRO_MODELS)
+	iverilog -g2012 -DTAP_ZERO -DNETLIST -s four_state_tb -o $@ $(MACRO_MODELS) $(@D)/cells.v $(@D)/netlist.v \
+	  tests/four_state/four_state_tb.sv > $(@D)/compile.log 2>&1 || { grep -v sorry $(@D)/compile.log; exit 1; }
+	@echo "$$(grep -c sorry $(@D)/compile.log) notes on unsupported constructs in $(@D)/compile.log"
+
+check-tap-zero-four-state: $(ECO_FOUR_DIR)/release_1_1/four_state.vvp
+	vvp -n $<
+
+check-tap-zero-four-state-negative: $(ECO_FOUR_DIR)/release_1_0/four_state.vvp
+	! vvp -n $< > $(ECO_FOUR_DIR)/negative.log
+	sed 's/^/negative case, failure intended: /' $(ECO_FOUR_DIR)/negative.log
+	grep -q '^FAIL tap_data' $(ECO_FOUR_DIR)/negative.log
+	[ "$$(grep -c '^FAIL' $(ECO_FOUR_DIR)/negative.log)" = 1 ]

@@ -1,0 +1,36 @@
+# RELEASE 1.1 BENCH AGAINST RELEASE 1.0
+# The bench with TAP_ZERO, built as sign-off builds it but on the unpatched RTL of design.json,
+# whose tap_data holds the last tap set after tap_valid falls.
+TAP_ZERO_BENCH   := build/tap_zero_bench
+TAP_ZERO_THREADS := 4
+TAP_ZERO_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TAP_ZERO_MODELS  := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv \
+                    $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TAP_ZERO_RUN     := +verilator+seed+1 +test=reset_lane +period_ns=1.0
+TAP_ZERO_FAILURE := tap_data while tap_valid is low
+
+.PHONY: check-tap-zero-negative
+
+# Options as in sign-off's bench build, and its optimization level
+$(TAP_ZERO_BENCH)/release_1_0/bench: tb/merseburg_eqt_tb.sv $(TAP_ZERO_RTL) $(TAP_ZERO_MODELS)
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(TAP_ZERO_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DTAP_ZERO \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module merseburg_eqt_tb -Mdir $(@D)/obj -o ../bench \
+	  $(TAP_ZERO_MODELS) $(TAP_ZERO_RTL) tb/merseburg_eqt_tb.sv > $(@D)/build.log 2>&1 \
+	  || { grep -B2 -A6 '%Error' $(@D)/build.log | head -60; exit 1; }
+
+# The run must end in the bench's own verdict, BENCH FAIL, and every failure it counts must
+# be a report of tap_data while tap_valid is low. The bench prints 80 failures at most, and
+# this run has fewer.
+check-tap-zero-negative: $(TAP_ZERO_BENCH)/release_1_0/bench
+	$< $(TAP_ZERO_RUN) > $(TAP_ZERO_BENCH)/negative.log 2>&1
+	grep '^BENCH FAIL' $(TAP_ZERO_BENCH)/negative.log | sed 's/^/negative case, failure intended: /'
+	@log=$(TAP_ZERO_BENCH)/negative.log; \
+	reports=$$(grep -c '^BENCH FAIL [0-9.]* ns \[.*\] $(TAP_ZERO_FAILURE): ' $$log); \
+	others=$$(grep '^BENCH FAIL' $$log | grep -vc '$(TAP_ZERO_FAILURE): '); \
+	verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	expected="BENCH FAIL $$reports failed checks, first: $(TAP_ZERO_FAILURE): "; \
+	echo "$$reports reports of $(TAP_ZERO_FAILURE), $$others other failures"; \
+	[ "$$reports" -gt 0 ] && [ "$$reports" -le 80 ] && [ "$$others" = 0 ] && [ "$${verdict#"$$expected"}" != "$$verdict" ]
