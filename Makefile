@@ -32,7 +32,8 @@ export TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS PLACE_DENSITY TIMING_DRIVEN SETUP_MARGIN_PS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place ci cases ci-flow check-floorplan check-floorplan-negative early clean-flow signoff FORCE
+.PHONY: all synth floorplan scan place ci cases ci-flow check-floorplan check-floorplan-negative early clean-flow signoff \
+  signoff-release-1-0 FORCE
 
 all: place
 
@@ -153,10 +154,14 @@ early: $(BUILD)/3_place.odb
 
 ci-flow: place check-floorplan check-floorplan-negative early
 
-# Sign-off's function checks first, then the project's own checks, then the flow through
-# placement with the early sign-off run.
+# Sign-off's function checks first, release 1.1's bench on its patched RTL and its expected
+# failure on release 1.0's RTL, then the project's own checks, then the flow through placement
+# with the early sign-off run.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) eco-tap-zero-rtl
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci-tap-zero -j $(THREADS)
+	$(MAKE) check-tap-zero-negative
 	python3 model/test_model.py
 	$(MAKE) check-lms-widths check-lms-widths-negative check-four-state check-four-state-negative
 	$(MAKE) ci-flow
@@ -258,16 +263,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  -rd out_file=$@ -r $(ORFS_UTIL)/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 # SIGN-OFF
-# The whole rebuild to GDS, then the sign-off run beside every own check with its negative case.
-# Each check runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.
+# Release 1.0: the whole rebuild to GDS, then the sign-off run beside every own check with its
+# negative case. Each check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS = --record renews release 1.0's rows of runs/signoff.csv from this run.
 SIGNOFF_OUT   := build/signoff/merseburg_eqt
 SIGNOFF_FLAGS ?=
 OWN_CHECKS  := check-scan-shift check-scan-shift-negative check-four-state check-four-state-negative \
   check-gray check-gray-negative check-clocks check-clocks-negative check-utilization \
   check-utilization-negative check-ingress check-ingress-negative
 
-signoff: $(BUILD)/final.gds
+signoff-release-1-0: $(BUILD)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=""; \
 	{ signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(THREADS) -D flow=$(BUILD) \
@@ -279,4 +284,27 @@ signoff: $(BUILD)/final.gds
 	wait; cat $(SIGNOFF_OUT).log; \
 	[ "$$(cat $(SIGNOFF_OUT).status)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: every own check passed; sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1)"
+	echo "release 1.0: every own check passed; sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1)"
+
+# Both releases. Release 1.1's synthesis runs beside release 1.0's flow, and release 1.0's
+# sign-off beside the ECO stage, after which release 1.1 is signed off. RELEASE = 1 runs release
+# 1.1's sign-off with --release. The target fails if either release fails.
+SIGNOFF_LOGS := build/signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-tap-zero-synth $(ECO_DIR)/cones.json > $(SIGNOFF_LOGS)/release_1_1_synthesis.log 2>&1 & \
+	synthesis=$$!; \
+	$(MAKE) --no-print-directory $(BUILD)/final.gds || failed="$$failed release-1.0-flow"; \
+	wait $$synthesis || failed="$$failed release-1.1-synthesis"; \
+	cat $(SIGNOFF_LOGS)/release_1_1_synthesis.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	$(MAKE) --no-print-directory signoff-release-1-0 > $(SIGNOFF_LOGS)/release_1_0.log 2>&1 & \
+	release_1_0=$$!; \
+	{ $(MAKE) --no-print-directory eco-tap-zero && \
+	  $(MAKE) --no-print-directory signoff-release-1-1; } || failed="$$failed release-1.1"; \
+	wait $$release_1_0 || failed="$$failed release-1.0"; \
+	cat $(SIGNOFF_LOGS)/release_1_0.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: releases 1.0 and 1.1 signed off, every own check passed"

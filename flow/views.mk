@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
-VIEWS      := build/views
+# The views of one release's final database. make views writes release 1.1's and
+# make views-release-1-0 release 1.0's (eco/tap_zero/eco.mk).
+VIEWS      ?= build/views/release_1_0
 VIEWS_DB   ?= $(BUILD)/final.odb
 VIEWS_SPEF ?= $(BUILD)/final.spef
-VIEWS_GDS  := $(BUILD)/final.gds
+VIEWS_GDS  ?= $(BUILD)/final.gds
 # Each corner runs in a session of its own with one thread, so the three can run side by side.
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 
@@ -15,11 +17,11 @@ ff_LIBS := $(FAST_LIBS)
 CORNER_VIEWS := $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).lef
 TIMING_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
 
-.PHONY: views timing-views
+.PHONY: release-views timing-views
 
 MODE_VIEWS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-views: $(TIMING_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds gray-views
+release-views: $(TIMING_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds gray-views
 
 timing-views: $(TIMING_VIEWS)
 

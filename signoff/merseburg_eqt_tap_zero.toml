@@ -93,3 +93,30 @@ reason = "Scan flops and the 13 chains are added in the layout, and the RTL ties
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "The slave never pipelines transfers, so it treats BUSY as IDLE and SEQ as NONSEQ and decodes only htrans[1]."
+
+# ECO
+# Release 1.0's final database is the start. Fill that the new cells displaced is placed again
+# around them, so fill is left out of the placement comparison.
+[frozen]
+start = "$flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+except = ["FILLER_*"]
+reason = "Fill is removed before the new cells are legalized and placed again around them afterwards, so fill cells in the gaps beside the new cells change."
+
+# The goals are derived in doc/eco_tap_zero.rst (Goals).
+[[goal]]
+figure = "cells_added"
+max = 169
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 330

@@ -143,3 +143,53 @@ check-tap-zero-four-state-negative: $(ECO_FOUR_DIR)/release_1_0/four_state.vvp
 	sed 's/^/negative case, failure intended: /' $(ECO_FOUR_DIR)/negative.log
 	grep -q '^FAIL tap_data' $(ECO_FOUR_DIR)/negative.log
 	[ "$$(grep -c '^FAIL' $(ECO_FOUR_DIR)/negative.log)" = 1 ]
+
+# SIGN-OFF OF RELEASE 1.1
+# The sign-off run beside every own check with its negative case, on the ECO's database. The
+# own checks are release 1.0's targets pointed at the ECO's files and folders, with the
+# four-state run on the netlist and the floorplan check of the final layout added.
+TAP_ZERO_SIGNOFF_OUT   := build/signoff/merseburg_eqt_tap_zero
+TAP_ZERO_SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release)
+ECO_CHECK_SETTINGS := REPORT_DB=$(ECO_DIR)/final.odb REPORT_SPEF=$(ECO_DIR)/final.spef \
+  REPORT_DIR=$(ECO_DIR)/timing_reports SCAN_DB=$(ECO_DIR)/final.odb SCAN_DIR=$(ECO_DIR)/scan \
+  UTILIZATION_DB=$(ECO_DIR)/final.odb SMALL_CHECKS=$(ECO_DIR)/small_checks
+ECO_OWN_CHECKS := check-scan-shift check-scan-shift-negative check-tap-zero-four-state \
+  check-tap-zero-four-state-negative check-gray check-gray-negative check-clocks check-clocks-negative \
+  check-utilization check-utilization-negative check-ingress check-ingress-negative \
+  check-tap-zero-floorplan check-tap-zero-floorplan-negative
+
+.PHONY: signoff-release-1-1 check-tap-zero-floorplan check-tap-zero-floorplan-negative
+
+# The floorplan, pins, macros and chains of the final layout against the settings
+check-tap-zero-floorplan: $(ECO_DIR)/final.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.odb \
+	  --placed $(ECO_DIR)/final.odb --settings flow/settings.mk --synchronizers $(BUILD)/synchronizers.txt
+
+check-tap-zero-floorplan-negative: $(ECO_DIR)/final.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py --spoil $(ECO_DIR)/final.odb $(ECO_DIR)/spoiled.odb
+	! $(PYTHON_ODB) scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.odb \
+	  --placed $(ECO_DIR)/spoiled.odb --settings flow/settings.mk --synchronizers $(BUILD)/synchronizers.txt
+
+signoff-release-1-1: $(ECO_DIR)/final.gds $(ECO_DESIGN)
+	@mkdir -p $(dir $(TAP_ZERO_SIGNOFF_OUT))
+	@failed=""; \
+	{ signoff run $(ECO_SIGNOFF) $(TAP_ZERO_SIGNOFF_FLAGS) --out $(TAP_ZERO_SIGNOFF_OUT) -j $(THREADS) \
+	  -D flow=$(BUILD) -D eco=$(ECO_DIR) > $(TAP_ZERO_SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(TAP_ZERO_SIGNOFF_OUT).status; } & \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	wait; cat $(TAP_ZERO_SIGNOFF_OUT).log; \
+	[ "$$(cat $(TAP_ZERO_SIGNOFF_OUT).status)" = 0 ] || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "release 1.1: failed:$$failed" >&2; exit 1; fi; \
+	echo "release 1.1: every own check passed; sign-off: $$(grep '^SIGNOFF' $(TAP_ZERO_SIGNOFF_OUT).log | tail -1)"
+
+# HAND-OFF VIEWS
+.PHONY: views views-release-1-0
+
+views:
+	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_1 VIEWS_DB=$(ECO_DIR)/final.odb \
+	  VIEWS_SPEF=$(ECO_DIR)/final.spef VIEWS_GDS=$(ECO_DIR)/final.gds
+
+views-release-1-0:
+	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_0
