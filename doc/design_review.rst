@@ -348,3 +348,76 @@ sections named.
      - ``+test=grants``: tags 15 then 0, and 5 then 3 with the sequence
        counter wrapped. ``+test=decoder``
      - passes (B1)
+
+Review of the release 1.1 ECO plan
+----------------------------------
+
+Release 1.1 gates ``tap_data`` with ``tap_valid`` as a functional ECO on
+release 1.0's routed final database (ECO notes, Release 1.1 ECO: tap_data reads
+zero). The plan was reviewed before the ECO ran. Runs are named as in the run
+table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - EC1
+     - An incremental route among release 1.0's settled wires stalled before
+       (run E1: DRT-1231, then 267 violations against rails and clock roots),
+       and a full reroute can move hold by several ps against +2.9 ps.
+     - serious
+     - The changed nets are routed in a scratch session in which every other
+       net is held as special wires, and their routes are spliced into the
+       ECO's DEF. A held net named in a violation that remains is released and
+       routed again in a repeated run. A full reroute is not used.
+     - ECO run record, route attempts and nets rerouted; sign-off routing and
+       slack
+     - see Z1
+   * - EC2
+     - A 5 ps hold margin on a database at +2.9 ps repairs unrelated endpoints
+       and resizes start cells, which breaks the goals and the placement freeze.
+     - serious
+     - No repair command runs on the database. Only new cells may be sized,
+       and only for a slew or capacitance miss on a new net.
+     - ``[frozen]`` placement and clock tree, the four goals
+     - see Z1
+   * - EC3
+     - A thirteenth bench run fails the design check, which allows twelve, and
+       the runs already take 39 of the advised 40 s.
+     - moderate
+     - The directed cases (offer withdrawn as late, offer dropped with its
+       grant, core reset in mid-offer, offer just after core reset) are folded
+       into the grants and reset_core runs.
+     - ``signoff run`` of the release 1.1 configuration, ``--only design,bench``
+     - passes, 28.5 s for the twelve runs
+   * - EC4
+     - Clearing the register changes a synthesis-inserted clock gate (frozen
+       clock tree, equiv and rtl fail) and misses the WAIT exits. A check from
+       time zero fails on the random start state of a gate-level run.
+     - serious
+     - The AND sits at the output. The bench assertion starts at the first
+       core_clk edge in core reset.
+     - the assertion, ``make check-tap-zero-negative`` on release 1.0's RTL,
+       equiv and rtl of release 1.1
+     - see Z1
+   * - EC5
+     - The new CI step reads patched files that a clean checkout lacks.
+     - moderate
+     - CI runs ``make eco-tap-zero-rtl`` before release 1.1's bench.
+     - CI
+     - passes
+   * - EC6
+     - A rebuild of release 1.0, the ECO and three sign-off runs in series do
+       not fit one session with a retry.
+     - moderate
+     - ``make signoff`` runs release 1.1's synthesis beside release 1.0's flow
+       and release 1.0's sign-off beside the ECO, and signs off release 1.1
+       once, under ``RELEASE=1``.
+     - stage times of the release run
+     - open, the release run has not been made

@@ -49,8 +49,11 @@ ECO_VALID_LEAF_CELL := BUFx4f_ASAP7_75t_L
 ECO_BUFFER_SIZES    := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # AND inputs that one leaf buffer of the tap_valid tree drives
 ECO_VALID_LOADS     := 20
+# New routes among held wires settle in a few iterations, or not at all (doc/eco_tap_zero.rst)
+ECO_ROUTE_ITERATIONS := 10
+ECO_ROUTE_ATTEMPTS   := 3
 export ECO_DIR ECO_AND_CELL ECO_AND_SIZES ECO_VALID_ROOT_CELL ECO_VALID_LEAF_CELL ECO_BUFFER_SIZES
-export ECO_VALID_LOADS MACRO_LEFS
+export ECO_VALID_LOADS ECO_ROUTE_ITERATIONS MACRO_LEFS
 
 ECO_STAMP = @BUILD_DIR=$(ECO_DIR) flow/stamp.sh $@ $(filter-out FORCE,$^) -- \
   $(foreach setting,$(call script_settings,$(filter-out FORCE,$^)),"$(setting)=$($(setting))")
@@ -77,13 +80,24 @@ $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp
 $(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.odb eco/tap_zero/route_held.py FORCE
 	$(ECO_STAMP)
 
+# A run that leaves violations against held wires releases those nets and is repeated, up to
+# ECO_ROUTE_ATTEMPTS times. Released nets are routed again and counted as rerouted.
 $(ECO_DIR)/2_route.def: $(ECO_DIR)/2_route.stamp
-	$(PYTHON_ODB) -threads $(THREADS) eco/tap_zero/route_held.py $(ECO_DIR)/1_edit.def \
-	  $(ECO_DIR)/changed_nets.txt $@ $(ECO_DIR)/reports 2>&1 | tee $(ECO_DIR)/logs/2_route.log
-	flow/check_log.sh $(ECO_DIR)/logs/2_route.log
+	rm -f $@ $(ECO_DIR)/logs/2_route*.log
+	: > $(ECO_DIR)/released_nets.txt
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(PYTHON_ODB) eco/tap_zero/route_held.py $(ECO_DIR)/1_edit.def \
+	    $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/released_nets.txt $@ $(ECO_DIR)/reports $(THREADS) \
+	    > $(ECO_DIR)/logs/2_route_$$attempt.log 2>&1; \
+	  grep '^route_held' $(ECO_DIR)/logs/2_route_$$attempt.log; \
+	  [ -f $@ ] && break; \
+	  grep -q '^route_held: .* run again$$' $(ECO_DIR)/logs/2_route_$$attempt.log || exit 1; \
+	done; \
+	[ -f $@ ] && flow/check_log.sh $(ECO_DIR)/logs/2_route_$$attempt.log
 
 $(ECO_DIR)/3_spliced.def: $(ECO_DIR)/2_route.def eco/tap_zero/splice.py
-	python3 eco/tap_zero/splice.py $(ECO_DIR)/1_edit.def $< $(ECO_DIR)/changed_nets.txt $@
+	python3 eco/tap_zero/splice.py $(ECO_DIR)/1_edit.def $< $(ECO_DIR)/changed_nets.txt \
+	  $(ECO_DIR)/released_nets.txt $@
 
 # Fill, supplies, database, netlist and parasitics
 $(ECO_DIR)/final.stamp: $(ECO_DIR)/3_spliced.def eco/tap_zero/finish.tcl eco/tap_zero/report.tcl \

@@ -1,15 +1,19 @@
 """Copies the routes of the changed nets from the scratch DEF into the ECO's DEF.
 
-    python3 eco/tap_zero/splice.py PLACED.def ROUTED.def NETS.txt SPLICED.def
+    python3 eco/tap_zero/splice.py PLACED.def ROUTED.def NETS.txt RELEASED.txt SPLICED.def
 
-Every other net keeps the wires that PLACED.def has, which are release 1.0's. Vias that the
-scratch route generated are added to the VIAS section.
+NETS.txt lists the changed nets, which PLACED.def has without wires, and RELEASED.txt the held
+nets that the scratch route had to route again. Every other net keeps the wires that PLACED.def
+has, which are release 1.0's. Vias that the scratch route generated are added to the VIAS
+section.
 """
 import re
 import sys
 
-placed_path, routed_path, nets_path, spliced_path = sys.argv[1:5]
+placed_path, routed_path, nets_path, released_path, spliced_path = sys.argv[1:6]
 changed = set(open(nets_path).read().split())
+released = set(open(released_path).read().split())
+routed_names = changed | released
 
 
 def fail(message):
@@ -48,27 +52,27 @@ _, routed_nets = section(routed, "NETS")
 routes = {}
 for entry in routed_nets:
     name = unescape(entry_name(entry))
-    if name in changed:
+    if name in routed_names:
         if "+ ROUTED" not in entry:
             fail(f"{name} has no route in {routed_path}")
         routes[name] = entry
-if set(routes) != changed:
-    fail(f"the scratch DEF holds {len(routes)} of the {len(changed)} changed nets")
+if set(routes) != routed_names:
+    fail(f"the scratch DEF holds {len(routes)} of the {len(routed_names)} nets it routed")
 nets_match, placed_nets = section(placed, "NETS")
 spliced = []
 replaced = 0
 for entry in placed_nets:
     name = unescape(entry_name(entry))
-    if name in changed:
-        if "+ ROUTED" in entry:
+    if name in routed_names:
+        if name in changed and "+ ROUTED" in entry:
             fail(f"{name} is already routed in {placed_path}")
         if connections(entry) != connections(routes[name]):
             fail(f"{name} has other pins in the scratch DEF")
         entry = routes[name]
         replaced += 1
     spliced.append(entry)
-if replaced != len(changed):
-    fail(f"{replaced} of {len(changed)} changed nets found in {placed_path}")
+if replaced != len(routed_names):
+    fail(f"{replaced} of {len(routed_names)} routed nets found in {placed_path}")
 text = (placed[:nets_match.start(2)] + "".join(spliced) + placed[nets_match.end(2):])
 
 # VIAS
@@ -86,4 +90,5 @@ if added:
             + "".join(placed_vias + added) + "END VIAS\n" + text[vias_match.end():])
 
 open(spliced_path, "w").write(text)
-print(f"splice: routes of {replaced} nets copied, {len(added)} vias added")
+print(f"splice: routes of {len(changed)} changed and {len(released)} released nets copied, "
+      f"{len(added)} vias added")
