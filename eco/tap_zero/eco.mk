@@ -51,7 +51,7 @@ ECO_BUFFER_SIZES    := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 ECO_VALID_LOADS     := 20
 # New routes among held wires settle in a few iterations, or not at all (doc/eco_tap_zero.rst)
 ECO_ROUTE_ITERATIONS := 10
-ECO_ROUTE_ATTEMPTS   := 3
+ECO_ROUTE_ATTEMPTS   := 10
 export ECO_DIR ECO_AND_CELL ECO_AND_SIZES ECO_VALID_ROOT_CELL ECO_VALID_LEAF_CELL ECO_BUFFER_SIZES
 export ECO_VALID_LOADS ECO_ROUTE_ITERATIONS MACRO_LEFS
 
@@ -77,30 +77,38 @@ $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.stamp
 	flow/check_log.sh $(ECO_DIR)/logs/1_edit.log
 
 # Route of the changed nets, every other wire held
-$(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.odb eco/tap_zero/route_held.py FORCE
+$(ECO_DIR)/2_route.stamp: $(ECO_DIR)/1_edit.odb eco/tap_zero/route_held.py eco/tap_zero/splice.py \
+  eco/tap_zero/check_routes.py FORCE
 	$(ECO_STAMP)
 
-# A run that leaves violations against held wires releases those nets and is repeated, up to
-# ECO_ROUTE_ATTEMPTS times. Released nets are routed again and counted as rerouted.
-$(ECO_DIR)/2_route.def: $(ECO_DIR)/2_route.stamp
-	rm -f $@ $(ECO_DIR)/logs/2_route*.log
+# The route of the changed nets is spliced into the edited DEF and checked there, with every
+# net an ordinary one. A held net that shares a violation with a routed net, in the scratch
+# route or in that check, is released and the route is repeated, up to ECO_ROUTE_ATTEMPTS times.
+# Released nets are routed again and count as rerouted.
+$(ECO_DIR)/3_spliced.def: $(ECO_DIR)/2_route.stamp
+	rm -f $@ $(ECO_DIR)/2_route.def $(ECO_DIR)/logs/2_route*.log
 	: > $(ECO_DIR)/released_nets.txt
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  $(PYTHON_ODB) eco/tap_zero/route_held.py $(ECO_DIR)/1_edit.def \
-	    $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/released_nets.txt $@ $(ECO_DIR)/reports $(THREADS) \
-	    > $(ECO_DIR)/logs/2_route_$$attempt.log 2>&1; \
-	  grep '^route_held' $(ECO_DIR)/logs/2_route_$$attempt.log; \
-	  [ -f $@ ] && break; \
-	  grep -q '^route_held: .* run again$$' $(ECO_DIR)/logs/2_route_$$attempt.log || exit 1; \
+	  log=$(ECO_DIR)/logs/2_route_$$attempt.log; \
+	  rm -f $(ECO_DIR)/2_route.def; \
+	  $(PYTHON_ODB) eco/tap_zero/route_held.py $(ECO_DIR)/1_edit.def $(ECO_DIR)/changed_nets.txt \
+	    $(ECO_DIR)/released_nets.txt $(ECO_DIR)/2_route.def $(ECO_DIR)/reports $(THREADS) > $$log 2>&1; \
+	  grep '^route_held' $$log; \
+	  if [ ! -f $(ECO_DIR)/2_route.def ]; then grep -q '^route_held: .* run again$$' $$log && continue; exit 1; fi; \
+	  flow/check_log.sh $$log || exit 1; \
+	  python3 eco/tap_zero/splice.py $(ECO_DIR)/1_edit.def $(ECO_DIR)/2_route.def $(ECO_DIR)/changed_nets.txt \
+	    $(ECO_DIR)/released_nets.txt $@.new || exit 1; \
+	  $(PYTHON_ODB) eco/tap_zero/check_routes.py $@.new $(ECO_DIR)/changed_nets.txt \
+	    $(ECO_DIR)/released_nets.txt $(ECO_DIR)/reports $(THREADS) > $(ECO_DIR)/logs/2_check_$$attempt.log 2>&1; \
+	  grep '^check_routes' $(ECO_DIR)/logs/2_check_$$attempt.log; \
+	  grep -q '^check_routes: .* run again$$' $(ECO_DIR)/logs/2_check_$$attempt.log && continue; \
+	  grep -q '^check_routes: no violation' $(ECO_DIR)/logs/2_check_$$attempt.log || exit 1; \
+	  mv $@.new $@; break; \
 	done; \
-	[ -f $@ ] && flow/check_log.sh $(ECO_DIR)/logs/2_route_$$attempt.log
-
-$(ECO_DIR)/3_spliced.def: $(ECO_DIR)/2_route.def eco/tap_zero/splice.py
-	python3 eco/tap_zero/splice.py $(ECO_DIR)/1_edit.def $< $(ECO_DIR)/changed_nets.txt \
-	  $(ECO_DIR)/released_nets.txt $@
+	[ -f $@ ]
 
 # Fill, supplies, database, netlist and parasitics
-$(ECO_DIR)/final.stamp: $(ECO_DIR)/3_spliced.def eco/tap_zero/finish.tcl eco/tap_zero/report.tcl \
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/3_spliced.def eco/tap_zero/finish.tcl eco/tap_zero/report.tcl eco/tap_zero/picture.py \
   flow/open_corners.tcl flow/slack_report.tcl flow/clock_report.tcl $(FUNC_SDC) FORCE
 	$(ECO_STAMP)
 
@@ -110,6 +118,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
 	$(ECO_OPENROAD) -log $(ECO_DIR)/logs/5_report.log eco/tap_zero/report.tcl
 	flow/check_log.sh $(ECO_DIR)/logs/5_report.log
 	$(PYTHON_ODB) flow/image.py $@ $(ECO_DIR)/reports/final.png
+	$(PYTHON_ODB) eco/tap_zero/picture.py $@ $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/reports/east_edge.png
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 

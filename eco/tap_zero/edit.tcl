@@ -86,6 +86,7 @@ proc port_buffer {port} {
 
 set and_master [[ord::get_db] findMaster $::env(ECO_AND_CELL)]
 set new_insts {}
+set renamed {}
 set changed_nets {}
 set and_pins {}
 foreach bit [dict get $cones bits] {
@@ -97,6 +98,12 @@ foreach bit [dict get $cones bits] {
     error "ECO: $port carries [expr {$true_value ? {} : {the inverse of }}]$register, not $expected"
   }
   set index [string range $port [string first \[ $port]+1 end-1]
+
+  # The register takes its name in the patched synthesis, which the RTL comparison matches
+  # registers by. Its place, master and nets stay as they are.
+  set held_inst [$block findInst $register]
+  $held_inst rename [string map {tap_data tap_data_held} $register]
+  lappend renamed [$held_inst getName]
 
   set and [odb::dbInst_create $block $and_master eco_tap_zero_and_$index]
   set data_net [odb::dbNet_create $block eco_tap_zero_data_$index]
@@ -267,6 +274,6 @@ write_def $eco/1_edit.def
 set summary [open $reports/edit.txt w]
 puts $summary "tap ports before: setup [lindex $before 0] ps (SS), hold [lindex $before 1] ps (FF)"
 puts $summary "tap ports after placement (estimated): setup [lindex $after 0] ps (SS), hold [lindex $after 1] ps (FF)"
-puts $summary "cells added [llength $new_insts], nets changed [llength $changed_nets]"
+puts $summary "cells added [llength $new_insts], registers renamed [llength $renamed], nets changed [llength $changed_nets]"
 close $summary
 puts [exec cat $reports/edit.txt]

@@ -11,8 +11,8 @@ import re
 import sys
 
 placed_path, routed_path, nets_path, released_path, spliced_path = sys.argv[1:6]
-changed = set(open(nets_path).read().split())
-released = set(open(released_path).read().split())
+changed = {name.replace("\\", "") for name in open(nets_path).read().split()}
+released = {name.replace("\\", "") for name in open(released_path).read().split()}
 routed_names = changed | released
 
 
