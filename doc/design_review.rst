@@ -378,7 +378,8 @@ table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
        routed again in a repeated run. A full reroute is not used.
      - ECO run record, route attempts and nets rerouted; sign-off routing and
        slack
-     - see Z1
+     - passes (Z4): five routes, 16 nets released, slack moved by 0.5 ps at
+       most; Z1 without the route check failed corner spacing
    * - EC2
      - A 5 ps hold margin on a database at +2.9 ps repairs unrelated endpoints
        and resizes start cells, which breaks the goals and the placement freeze.
@@ -386,7 +387,7 @@ table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
      - No repair command runs on the database. Only new cells may be sized,
        and only for a slew or capacitance miss on a new net.
      - ``[frozen]`` placement and clock tree, the four goals
-     - see Z1
+     - passes (Z4), 0 cells moved or resized
    * - EC3
      - A thirteenth bench run fails the design check, which allows twelve, and
        the runs already take 39 of the advised 40 s.
@@ -405,12 +406,13 @@ table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
        core_clk edge in core reset.
      - the assertion, ``make check-tap-zero-negative`` on release 1.0's RTL,
        equiv and rtl of release 1.1
-     - see Z1
+     - passes (Z4); rtl needed the tap registers renamed to the patched
+       synthesis' names (Z1)
    * - EC5
      - The new CI step reads patched files that a clean checkout lacks.
      - moderate
      - CI runs ``make eco-tap-zero-rtl`` before release 1.1's bench.
-     - CI
+     - CI rehearsal of d9b222f
      - passes
    * - EC6
      - A rebuild of release 1.0, the ECO and three sign-off runs in series do

@@ -64,8 +64,11 @@ inverters and move a load of each register output to the edge. The ECO adds:
      - 8
      - one for each 20 AND inputs, taken in order along the edge
 
-The new cells are legalized with every start cell locked, into free sites that
-fill occupied. A new cell that misses a slew or capacitance limit takes the next
+The 160 tap registers take their names in the patched synthesis
+(``tap_data_held[i]``), in the same places, with the same masters and nets. The
+RTL comparison of sign-off matches registers by name, and with release 1.0's
+names it paired registers wrongly (run Z1, below). The new cells are legalized
+with every start cell locked, into free sites that fill occupied. A new cell that misses a slew or capacitance limit takes the next
 size of its kind. No start cell is sized, and no hold margin is applied anywhere,
 because release 1.0 ends at +2.9 ps hold and +11.2 ps setup and the ECO may not
 use either.
@@ -111,13 +114,24 @@ global and detailed routers, which then route only the changed nets. splice.py
 copies their routes into the edited DEF, and the final stage adds fill, connects
 the supplies and writes the database, netlist, SPEF and GDS.
 
+The router does not hold a new wire to the corner spacing rules of M2 to M4
+against a held wire, which it sees as a special wire. Run Z1 routed clean in the
+scratch session, and sign-off then found seven corner spacing misses between new
+wires and held ones. check_routes.py therefore runs the router's own rule check
+on the spliced DEF, where every net is an ordinary net again, around the routed
+nets. A held net that shares a violation with a routed net is released, and the
+route is repeated with it, up to ten times. Run Z4 needed five routes and
+released 16 nets (two of them core_clk leaf nets, which route as signals in the
+flow too).
+
 Goals
 -----
 
 The changed nets are the 160 held-value nets, which lose the port buffer's input
 to the AND, the ``tap_valid`` value net, which gains the root, and the 169 new
 nets of the ANDs and the tree: 330 nets. With every other wire held, no other net
-can be rerouted. The goals of the release 1.1 sign-off configuration are:
+is rerouted unless the route releases it. Sign-off counts a renamed register as
+removed and added. The goals of the release 1.1 sign-off configuration are:
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +141,20 @@ can be rerouted. The goals of the release 1.1 sign-off configuration are:
      - bound
      - derivation
    * - ``cells_added``
-     - 169
-     - 160 AND2 and nine tree buffers
+     - 329
+     - 160 AND2 and nine tree buffers, and the 160 renamed tap registers
    * - ``cells_removed``
-     - 0
-     - no start cell is removed
+     - 0 planned, 160 set
+     - no start cell is removed; the 160 renamed tap registers count as removed
    * - ``cells_moved``
      - 0
      - every start cell is locked during legalization
    * - ``nets_rerouted``
-     - 330
-     - the changed nets, all others held
+     - 330 planned, 346 set
+     - the changed nets, and the 16 held nets that the route of run Z4 released
+       for corner spacing
 
-How sign-off counts fill cells and new nets in these figures is read from the
-run, and a bound set from the run says why.
+The planned bounds were 169, 0, 0 and 330. Run Z1 met them exactly, but failed
+the RTL comparison and the corner spacing rules, and the bounds of the renamed
+registers and the released nets were set from runs Z1 to Z4 for the reasons
+above.

@@ -450,9 +450,9 @@ are estimates as well.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-database and SPEF given as ``VIEWS_DB`` and ``VIEWS_SPEF`` (by default the
-final database of ``build/flow/``). Each corner runs in a separate OpenROAD
+``make views`` writes release 1.1's hand-off views into
+``build/views/release_1_1/`` from the ECO's final database, and ``make
+views-release-1-0`` writes release 1.0's into ``build/views/release_1_0/``. Each corner runs in a separate OpenROAD
 session, and the corner-free views come from the SS session.
 
 .. list-table::
@@ -504,3 +504,30 @@ team:
 - Hold inside the block is met with 2.9 ps to spare at FF (func). Flat timing
   at the chip level, with the block's neighbours in place, can read hold a few
   ps worse than the block alone.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour at the pins. ``tap_data`` is 0 in every core
+cycle in which ``tap_valid`` is 0, from the first ``core_clk`` edge at which
+``core_rst_n`` is low (Merseburg-EQT interface specification, section Tap
+sets). Release 1.0 held the last set read from the cache there, and was unknown
+from power-up until the first offer. Nothing else changes at the pins, and the
+outline, pins, macros, placement of every release 1.0 cell, clock trees and
+supply straps are release 1.0's (sign-off's frozen check of run Z4).
+
+- Each ``tap_data`` bit now leaves through an AND2 gate beside its port buffer,
+  and ``tap_valid`` fans out to the 160 gates through a root and eight leaf
+  buffers on the east edge. The output budget of 450 ps is met with the worst
+  output setup of the block unchanged (+70.1 ps at SS, on ``eq_data``), and
+  output hold at the ``tap_data`` ports improves by 15.1 ps at SS and 6.3 ps at
+  FF (+51.1 ps at FF).
+- Clock insertion, the port budgets, the Gray buses and the ingress figures
+  above hold for release 1.1 unchanged (run Z4); setup is +11.233 ps at SS and
+  hold +2.895 ps at FF.
+- ``make views`` writes the timing views of release 1.1 from its own database,
+  so the ``tap_data`` arcs include the ``tap_valid`` path. Pins and outline of
+  the LEF are release 1.0's (frozen check). The views of the two releases were
+  not compared file by file.
+- The netlist has 169 more cells (43,245 placed), and the 160 tap registers
+  carry the names of the patched synthesis, ``tap_data_held[i]``.

@@ -103,6 +103,33 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 43,076 placed, 6,370 um2
+   * - R1
+     - clean clone of ac8ceca (release 1.0), empty build folder and HOME
+     - ``make signoff``, SIGNOFF PASS, every own check
+     - +11.2 at SS (sign-off), P6's figures to the last digit
+     - as P6
+     - +2.9 (func FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 43,076 placed, 6,370 um2
+   * - Z1
+     - ECO of 11c1bb2 on R1's final database
+     - ECO stage, GDS, sign-off: FAIL on rtl, frozen, routing and drc
+     - +11.2 at SS
+     - as R1
+     - +2.9 (func FF)
+     - 0
+     - 7 corner spacing misses against held wires (sign-off routing), 2 in DRC
+     - 43,245 placed
+   * - Z4
+     - ECO of 191df87 on R1's final database
+     - ECO stage (five routes, 16 nets released), GDS, sign-off of release 1.1, SIGNOFF PASS, every own check
+     - +11.233 at SS (sign-off)
+     - as R1
+     - +2.9 (func FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 43,245 placed, 6,385 um2
 
 Function runs
 -------------
@@ -141,7 +168,9 @@ Function runs
      - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
        both negative targets fail as intended
 
-P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
+R1 and Z1 to Z4 are described in z_tap_zero.rst (sign-off excerpts in
+z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
+z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in
 p4_signoff_excerpts.txt), P5 in p5_clock_tree.rst, and E1 and P6 in
 p6_clock_layers.rst (report excerpts in p6_signoff_excerpts.txt). final.png

@@ -17,3 +17,21 @@ merseburg_eqt,synth_cells,37155
 merseburg_eqt,timed_endpoints,31957
 merseburg_eqt,window_symbols_before_last_cycle,16383
 merseburg_eqt,wire_length_um,392871
+merseburg_eqt_tap_zero,bench_ingress_ns,8.56
+merseburg_eqt_tap_zero,bench_replay_width,1
+merseburg_eqt_tap_zero,bench_retrain_cycles,16384
+merseburg_eqt_tap_zero,cell_area_um2,6384.68
+merseburg_eqt_tap_zero,core_area_um2,33592.3
+merseburg_eqt_tap_zero,die_area_um2,35215.9
+merseburg_eqt_tap_zero,die_aspect_ratio,1.37838
+merseburg_eqt_tap_zero,excepted_endpoints,3821
+merseburg_eqt_tap_zero,exceptions,24
+merseburg_eqt_tap_zero,hold_slack_ns,0.002895
+merseburg_eqt_tap_zero,max_delays_ns,11.8
+merseburg_eqt_tap_zero,period_ns,1
+merseburg_eqt_tap_zero,power_mw,89.6625
+merseburg_eqt_tap_zero,setup_slack_ns,0.011233
+merseburg_eqt_tap_zero,synth_cells,37173
+merseburg_eqt_tap_zero,timed_endpoints,31957
+merseburg_eqt_tap_zero,window_symbols_before_last_cycle,16383
+merseburg_eqt_tap_zero,wire_length_um,393340

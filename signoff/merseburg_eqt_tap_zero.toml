@@ -105,7 +105,8 @@ reason = "The 160 tap registers take their names in the patched synthesis (tap_d
 
 # The goals are derived in doc/eco_tap_zero.rst (Goals). Sign-off counts each renamed register
 # as removed and added, so 160 of the added cells and all the removed ones are the renamed tap
-# registers, and the 169 new cells make up the rest.
+# registers, and the 169 new cells make up the rest. The route released 16 held nets besides the
+# 330 changed ones (run Z4).
 [[goal]]
 figure = "cells_added"
 max = 329

@@ -1,0 +1,387 @@
+R1 and Z1 to Z4: release 1.0 rebuilt, and the tap_data ECO of release 1.1
+=========================================================================
+
+R1: release 1.0 from an empty build folder
+------------------------------------------
+
+``make signoff`` in a clean clone of commit ac8ceca (release 1.0), with an empty
+build folder and an empty HOME, 8 threads and 14 in the ECO stage. Other work
+shared the machine during the detailed route and the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended after (min)
+   * - synthesis
+     - 1
+   * - floorplan, scan swap
+     - 1
+   * - placement
+     - 6
+   * - clock tree and shift repair
+     - 12
+   * - global route
+     - 23
+   * - detailed route
+     - 82
+   * - ECO stage (full reroute)
+     - 126
+   * - final database and GDS
+     - 128
+   * - sign-off beside every own check
+     - 154
+
+Sign-off: ``SIGNOFF PASS merseburg_eqt: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, record 20 of 20, and every own check with
+its negative case passed. The figures equal run P6's: setup +11.246 ps, hold
++2.895 ps, core_clk 325.5 and 68.6 ps at SS, 89.663 mW, 43,076 placed cells.
+
+Z1: the first ECO run
+---------------------
+
+The ECO stage (eco/tap_zero) on R1's final database, 8 threads. It added the 160
+AND2 gates and nine ``tap_valid`` buffers, moved no start cell, and routed the
+330 changed nets among held wires in 173 s with 0 router violations. The frozen
+figures met the planned goals exactly: 169 cells added, 0 removed, 0 resized, 0
+moved, 330 nets rerouted. Sign-off failed four checks:
+
+.. code-block:: text
+
+   FAIL  frozen   listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  routing  rules/Corner_Spacing/M2: 2 ... clknet_core_leaf_304 and eco_tap_zero_data_21 at 216.425 61.767 um
+                  rules/Corner_Spacing/M3: 5 ... _04983_ and eco_tap_zero_valid at 216.711 36.042 um ...
+   FAIL  drc      rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (216.43, 61.77)
+   FAIL  rtl      registers: 179 of 7124 registers' next states differ from the RTL: u_burst_sequencer.queue[1][0], ...
+                  note: 72 registers of the final netlist have no partner: u_burst_sequencer.queue[0][100], ...
+
+- Fill came back with the same names and places, so the except entry for fill
+  matched nothing and was removed.
+- The router had held every other net as special wires, and it did not keep
+  the new wires at the corner spacing of M2 and M3 from them. All seven misses
+  lie between a new wire and a held one. check_routes.py now runs the router's
+  own rule check on the spliced DEF, where every net is ordinary, and releases
+  the held partner of each violation for another route.
+- The equivalence check against the patched synthesis passed, but the RTL
+  comparison paired registers wrongly. The 160 tap registers kept release 1.0's
+  names (``tap_data[i]``) while the patched RTL calls them ``tap_data_held[i]``,
+  and with them unmatched by name, 72 burst sequencer registers lost their
+  partners too. The same run on a copy of Z1 with only those 160 registers
+  renamed passed rtl (7055 of 7055 registers proved) and equiv, and frozen
+  passed with the renamed registers listed under ``except``. The edit stage
+  now renames them.
+
+Z2 and Z3 stopped after four route attempts while the release list still grew,
+and were replaced by Z4 with up to ten attempts and the renames.
+
+Z4: the ECO run of release 1.1
+------------------------------
+
+The same stage with the renames and the route check, on R1's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route attempt
+     - nets routed
+     - violations with a held net after splicing
+     - held nets released
+   * - 1
+     - 330
+     - 7 (corner spacing, M2 and M3)
+     - 7, two of them ``clknet_core_leaf_304`` and a cache data net
+   * - 2
+     - 337
+     - 4
+     - 4, one of them ``clknet_core_leaf_328``
+   * - 3
+     - 341
+     - 3
+     - 3
+   * - 4
+     - 344
+     - 2
+     - 2
+   * - 5
+     - 346
+     - 0
+     - none
+
+Each attempt took 2.5 to 3.7 min for the scratch route and about 1 min for the
+check. The check lists four violations that it does not release, since they
+involve only routed nets (three end-of-line and one spacing marker inside
+``eco_tap_zero_data_91``, and a corner spacing between ``eco_tap_zero_data_34``
+and ``net6635`` on M4); sign-off's routing and DRC checks flagged none of them in
+Z1 or Z4. The whole stage took 25.7 min: edit 1.5 min, route and check 20 min,
+fill, database, extraction, reports and GDS 4 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - Z4 (sign-off's frozen check)
+   * - cells added
+     - 169
+     - 329 (169 new cells, 160 renamed registers)
+   * - cells removed
+     - 0
+     - 160 (the renamed registers)
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 330
+     - 346 (330 changed, 16 released)
+   * - placed cells
+     - 43,245
+     - 43,245
+
+Own checks on the ECO database, each with its negative case, all passed: scan
+shift through all 13 chains, the four-state run on the netlist (tap_data never
+unknown after reset, and on release 1.0's netlist the same run fails on
+tap_data alone), Gray buses, clocks (core_clk 325.5 and 68.6 ps at SS, 260.8
+and 54.8 at TT, 224.8 and 48.3 at FF, unchanged), ingress (10.93 ns at SS),
+utilization (57.33%, SLVT 0.24%) and the floorplan check of the final layout.
+
+Sign-off of Z4 (``make signoff-release-1-1 TAP_ZERO_SIGNOFF_FLAGS=--record``,
+35.8 min beside the own checks):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        10 of 10 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS merseburg_eqt_tap_zero: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +11.233 ps at SS (release 1.0: +11.246), hold +2.895 ps at FF
+(unchanged), power 89.662 mW, 43,245 placed cells. The record check was not
+applicable, because this run wrote release 1.1's rows of runs/signoff.csv, and
+the run was not made with ``--release``.
+
+Slack by mode and corner, sign-off of R1 against sign-off of Z4
+(compare_slack.py, generated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mode
+     - corner
+     - release 1.0 (ps)
+     - release 1.1 (ps)
+     - change (ps)
+   * - setup
+     - func
+     - SS
+     - 11.2
+     - 11.2
+     - -0.0
+   * - output_setup
+     - func
+     - SS
+     - 69.9
+     - 70.1
+     - +0.2
+   * - hold
+     - func
+     - SS
+     - 14.6
+     - 14.5
+     - -0.2
+   * - output_hold
+     - func
+     - SS
+     - 91.4
+     - 106.5
+     - +15.1
+   * - recovery
+     - func
+     - SS
+     - 548.7
+     - 548.7
+     - +0.0
+   * - setup
+     - func
+     - TT
+     - 102.5
+     - 102.8
+     - +0.3
+   * - output_setup
+     - func
+     - TT
+     - 194.1
+     - 193.8
+     - -0.3
+   * - hold
+     - func
+     - TT
+     - 10.3
+     - 10.6
+     - +0.3
+   * - output_hold
+     - func
+     - TT
+     - 62.3
+     - 72.6
+     - +10.3
+   * - recovery
+     - func
+     - TT
+     - 636.1
+     - 636.1
+     - +0.0
+   * - setup
+     - func
+     - FF
+     - 146.3
+     - 146.8
+     - +0.5
+   * - output_setup
+     - func
+     - FF
+     - 271.4
+     - 270.9
+     - -0.5
+   * - hold
+     - func
+     - FF
+     - 2.9
+     - 2.9
+     - +0.0
+   * - output_hold
+     - func
+     - FF
+     - 44.8
+     - 51.1
+     - +6.3
+   * - recovery
+     - func
+     - FF
+     - 683.0
+     - 683.0
+     - +0.0
+   * - setup
+     - shift
+     - SS
+     - 5951.1
+     - 5951.0
+     - -0.1
+   * - output_setup
+     - shift
+     - SS
+     - 6519.9
+     - 6520.1
+     - +0.2
+   * - hold
+     - shift
+     - SS
+     - 14.6
+     - 14.5
+     - -0.2
+   * - output_hold
+     - shift
+     - SS
+     - 91.4
+     - 106.5
+     - +15.1
+   * - recovery
+     - shift
+     - SS
+     - 6486.6
+     - 6486.4
+     - -0.2
+   * - removal
+     - shift
+     - SS
+     - 19.8
+     - 19.8
+     - +0.0
+   * - setup
+     - shift
+     - TT
+     - 6248.7
+     - 6249.0
+     - +0.3
+   * - output_setup
+     - shift
+     - TT
+     - 6644.1
+     - 6643.8
+     - -0.3
+   * - hold
+     - shift
+     - TT
+     - 10.3
+     - 10.6
+     - +0.3
+   * - output_hold
+     - shift
+     - TT
+     - 62.3
+     - 72.6
+     - +10.3
+   * - recovery
+     - shift
+     - TT
+     - 6611.4
+     - 6611.7
+     - +0.3
+   * - removal
+     - shift
+     - TT
+     - 13.1
+     - 13.1
+     - +0.0
+   * - setup
+     - shift
+     - FF
+     - 6401.3
+     - 6401.8
+     - +0.5
+   * - output_setup
+     - shift
+     - FF
+     - 6721.4
+     - 6720.9
+     - -0.5
+   * - hold
+     - shift
+     - FF
+     - 2.9
+     - 2.9
+     - +0.0
+   * - output_hold
+     - shift
+     - FF
+     - 44.8
+     - 51.1
+     - +6.3
+   * - recovery
+     - shift
+     - FF
+     - 6680.6
+     - 6681.1
+     - +0.5
+   * - removal
+     - shift
+     - FF
+     - 6.0
+     - 6.0
+     - +0.0
+
+The largest change is output hold at the ``tap_data`` ports (+15.1 ps at SS),
+which the AND lengthens. Every other item moved by at most 0.5 ps, through the
+released nets and the extra load on the ``tap_valid`` net.
+
+The layout pictures are z_tap_zero_final.png and z_tap_zero_east_edge.png. The
+second shows the east edge from the lowest ``tap_data`` pin to ``tap_valid``:
+new cells in orange, the routes of the changed and released nets in blue, and
+the pins in magenta.

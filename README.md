@@ -9,49 +9,70 @@ engine, and keeps the refined 16-tap FFE of each of 256 ONUs in a tap cache
 that is pushed ahead of the ONU's next grant. It is built flat in ASAP7 as
 `merseburg_eqt`, with 21 SRAM macros, four lane clocks and an AHB clock.
 
-![routed layout](runs/final.png)
+Release 1.1 gates the tap set port: `tap_data` reads zero in every core cycle
+in which `tap_valid` is low. It is release 1.0 with a functional ECO on release
+1.0's routed final database (eco/tap_zero, doc/eco_tap_zero.rst), which adds
+160 AND gates and a nine-buffer tree on `tap_valid` at the east edge and moves
+no start cell. Release 1.0 stays buildable and is rebuilt and signed off by the
+same `make signoff`.
+
+![routed layout](runs/z_tap_zero_final.png)
+
+![east edge after the ECO](runs/z_tap_zero_east_edge.png)
 
 ![core clock tree](runs/clock_tree.png)
 
-The pictures are the routed and filled design of run P6 and its core_clk tree
-over the floorplan: the register files in the west band, the two sample banks
-as mirrored pairs of macro columns with the LMS logic between them, and the
-tap-cache and decoder columns in the east.
+The pictures are the routed and filled design of release 1.1 (run Z4), the east
+edge with the ECO's cells (orange) and routes (blue), and the core_clk tree of
+release 1.0 (run P6), which the ECO left as it was. The floorplan has the
+register files in the west band, the two sample banks as mirrored pairs of
+macro columns with the LMS logic between them, and the tap-cache and decoder
+columns in the east.
 
 ## Targets and results
 
-**Release 1.0** is the commit tagged v1.0, which records the release run below: the final database of run P6, signed off.
+**Release 1.0** is commit ac8ceca. **Release 1.1** is the ECO of commit
+191df87 on release 1.0's final database; it is signed off (run Z4) but not yet
+released, because its release run, `make signoff RELEASE=1` from a clean
+checkout with an empty build folder, has not been made.
 
-Rows marked P6 come from run P6 (runs/p6_clock_layers.rst): `make signoff`
-in a clean clone of commit 6b3e772, with the stages up to the placed database
-restored from run P5 through their content stamps (same RTL, synthesis,
-floorplan and placement). Its sign-off run passed every check but slack and electrical, which
-failed only because signoff/pending still listed them as missed; the own
-checks and their negative cases all passed. With those rows removed (commit
-918d280), `signoff run signoff/merseburg_eqt.toml --release` judged the same
-stages, which no stamp made rerun: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults). Other rows
-come from run P4 (runs/p4_full.rst) or the function runs named, with
-REPLAY_WIDTH = 1. The RTL is frozen (doc/plan.rst, RTL freeze).
+Rows marked Z4 come from runs R1 and Z4 (runs/z_tap_zero.rst). R1 is `make
+signoff` in a clean clone of ac8ceca with an empty build folder and an empty
+HOME: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults) with every own check and negative case passing, and the figures
+of run P6 to the last digit. Z4 is the ECO stage of 191df87 on R1's final
+database, then `make signoff-release-1-1`: SIGNOFF PASS for
+`signoff/merseburg_eqt_tap_zero.toml` (29 passed, frozen, equiv, rtl and goals
+among them; not applicable: antenna, rebuilt, levels, faults, and record, since
+that run wrote release 1.1's rows of runs/signoff.csv), and every own check of
+release 1.1 with its negative case passed. Where release 1.0's figure differs,
+it is given in brackets. Rows marked P6 are release 1.0's run P6
+(runs/p6_clock_layers.rst), which R1 reproduced, and other rows come from run
+P4 (runs/p4_full.rst) or the function runs named, with REPLAY_WIDTH = 1. The RTL
+of rtl/ is frozen (doc/plan.rst, RTL freeze), and release 1.1's change is the
+patch eco/tap_zero/rtl.patch.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | window throughput (`window_symbols_before_last_cycle`) | at most 16,383 symbols before a window's last cycle | (16,384 - 1) cycles x width 1 = 16,383 | P6 |
-| ingress latency, bench (`bench_max_ingress_ns`) | 12 ns | 8.56 ns (RTL, ideal clocks) | P6 |
-| ingress latency with routed clock insertion | 12 ns | 10.93 ns at SS, 10.78 at TT, 10.68 at FF | P6 |
-| setup, func, extracted, 5% OCV | >= 0 | +11.2 ps at SS | P6 |
-| hold and removal, func and shift, SS, TT and FF | >= 0 | hold +2.9 ps (func FF), every removal check passes | P6 |
-| slew and capacitance | Liberty limits | pass, worst slew 0.275 ns against 0.32 ns at FF | P6 |
-| core_clk insertion and skew, every corner | 350 ps, 80 ps | 325.5 and 68.6 ps at SS, 260.8 and 54.8 at TT, 224.8 and 48.3 at FF | P6 |
-| lane clock insertion and skew, every corner | 350 ps, 80 ps | at most 91.7 ps and 22.5 ps (SS) | P6 |
-| Gray pointer buses, routed | skew 300 ps, delay 800 ps | at most 73.1 ps and 155.9 ps (SS) | P6 |
-| clock-pin slew at TT | 60 ps | sign-off clocks check passes | P6 |
-| static IR drop (2.5 mW on top of each fakeram) | 3% | passes; 89.7 mW | P6 |
-| placed cells | about 48,000 (estimate) | 43,076, about 10% under; nothing padded | P6 |
-| utilization | 54% at floorplan | 53.6% at floorplan, 57.3% final | P4, P6 |
-| SLVT share | at most 35% of cells | 0.24% | P6 |
-| routing, DRC, LVS, equivalence, crossings | clean | 0 router violations, 0 judged DRC markers, pass | P6 |
-| RTL line and branch coverage | 90% | passes; 97.0% lines, 96.96% branches in run C3 | P6, C3 |
-| mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30, 20 of 20 in run M3 | P6, M3 |
+| ingress latency, bench (`bench_max_ingress_ns`) | 12 ns | 8.56 ns (RTL, ideal clocks) | Z4 |
+| ingress latency with routed clock insertion | 12 ns | 10.93 ns at SS, 10.78 at TT, 10.68 at FF | Z4 |
+| setup, func, extracted, 5% OCV | >= 0 | +11.233 ps at SS (+11.246) | Z4 |
+| hold and removal, func and shift, SS, TT and FF | >= 0 | hold +2.9 ps (func FF), every removal check passes | Z4 |
+| slew and capacitance | Liberty limits | pass, worst slew 0.299 ns at SS and 0.275 ns at FF against 0.32 ns | Z4 |
+| core_clk insertion and skew, every corner | 350 ps, 80 ps | 325.5 and 68.6 ps at SS, 260.8 and 54.8 at TT, 224.8 and 48.3 at FF | Z4 |
+| lane clock insertion and skew, every corner | 350 ps, 80 ps | at most 91.7 ps and 22.5 ps (SS) | Z4 |
+| Gray pointer buses, routed | skew 300 ps, delay 800 ps | at most 73.1 ps and 155.9 ps (SS) | Z4 |
+| clock-pin slew at TT | 60 ps | sign-off clocks check passes | Z4 |
+| static IR drop (2.5 mW on top of each fakeram) | 3% | passes; 89.662 mW (89.663) | Z4 |
+| placed cells | about 48,000 (estimate) | 43,245 (43,076), about 10% under; nothing padded | Z4 |
+| utilization | 54% at floorplan | 53.6% at floorplan, 57.33% final | P4, Z4 |
+| SLVT share | at most 35% of cells | 0.24% | Z4 |
+| routing, DRC, LVS, equivalence, crossings | clean | 0 router violations, 0 judged DRC markers, pass | Z4 |
+| RTL line and branch coverage | 90% | passes; 97.32% lines, 97.19% branches (97.0%, 96.96% in run C3) | Z4, C3 |
+| mutants caught | 26 of 30, 14 of 20 in control | passes; 30 of 30, 20 of 20 (the same in run M3) | Z4, M3 |
+| `tap_data` while `tap_valid` is low (release 1.1) | 0 from the first core_clk edge in core reset | bench assertion in every run passes; known after reset in the netlist four-state run; fails on release 1.0's RTL and netlist as intended (held set, unknown until the first offer) | Z4 |
+| ECO goals (release 1.1) | cells added, removed, moved; nets rerouted | 329 (169 new, 160 renamed), 160 (renamed), 0; 346 (330 changed, 16 released) | Z4 |
 | LMS engine at widths 1 to 3 against the model | bit-exact | 90 passed, 0 failed | F1 |
 
 ## Building and testing
@@ -66,18 +87,21 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/merseburg_eqt.toml --only lock,design,bench,mutants,coverage`,
-the reference model's self-checks, the LMS width comparison and the
-four-state reset run, the flow through placement (`make place`), the floorplan
-and scan check with its negative case, and `signoff run --early` on the placed
-database. On a clean clone of commit 6b3e772 with an empty HOME it passed in 26
-minutes, at the lowest priority beside a detailed route and a sign-off run. The whole rebuild and
-sign-off take several hours and are run by hand:
+then `make eco-tap-zero-rtl`, `signoff run signoff/merseburg_eqt_tap_zero.toml
+--only lock,design,bench` on the patched RTL and the expected failure of
+release 1.1's bench on release 1.0's RTL, then the reference model's
+self-checks, the LMS width comparison and the four-state reset run, the flow
+through placement (`make place`), the floorplan and scan check with its
+negative case, and `signoff run --early` on the placed database. On a clean
+clone of commit d9b222f with an empty HOME it passed in 17.6 minutes. The whole
+rebuild and sign-off of both releases take several hours and are run by hand:
 
-    make signoff
+    make signoff             # RELEASE=1 runs release 1.1's sign-off with --release
 
-It rebuilds to GDS (ECO stage included), runs `signoff run
-signoff/merseburg_eqt.toml` and every own check with its negative case, and
-fails if any of them fails. Each stage keeps a stamp of the content of its
+It rebuilds release 1.0 to GDS (its ECO stage included) with release 1.1's
+synthesis beside it, then signs off release 1.0 beside release 1.1's ECO stage,
+then signs off release 1.1, each sign-off run beside every own check of that
+release with its negative case, and fails if any of them fails. Each stage keeps a stamp of the content of its
 scripts, settings and input databases, and reruns only when that changes, so a
 build folder restored beside a fresh checkout is reused.
 
@@ -86,7 +110,11 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
-| `make views` | hand-off views in `build/views/`: LEF, Liberty at SS, TT and FF, netlists, SDC by mode, SPEF, GDS and the Gray bus report |
+| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
+| `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
+| `make check-tap-zero-negative` | release 1.1's bench on release 1.0's RTL, which must fail on `tap_data` |
+| `make check-tap-zero-four-state` | the four-state run with `tap_data` watched, on release 1.1's final netlist (negative twin: release 1.0's netlist) |
 | `make check-scan-shift` | shifts a pattern through all 13 chains of the final netlist (Icarus) |
 | `make check-clocks`, `make check-gray`, `make check-ingress` | clock insertion and skew, Gray buses and ingress latency from the routed SPEF, one session a corner |
 | `make check-utilization` | utilization and SLVT share |
@@ -108,13 +136,14 @@ committed files.
 |---|---|
 | `rtl/` | the RTL, one module per file; memories, clock gates and synchronizers behind wrappers |
 | `macros/` | own behavioural models of `fakeram_256x64` and `fakeregfile_64x64` |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs); `TAP_ZERO` adds release 1.1's checks |
+| `eco/tap_zero/` | release 1.1: the RTL patch, the ECO scripts and their make rules |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases and the make rules of the own checks |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | the flow stages from synthesis to GDS, the hand-off views, and the own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | plan, interface specification, design review, integration notes |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, the locked limits and the pending list |
+| `doc/` | plan, interface specification, design review, integration notes, the ECO notes of release 1.1 |
 | `runs/` | the run table, run records, layout picture and report excerpts |
 
 ## Status
@@ -133,9 +162,30 @@ Closed:
   stage that repairs both modes on the routed database and routes the whole
   design again. Every sign-off check passes, and so does every own check with
   its negative case. signoff/pending is empty.
-- `make views` and the Gray bus report from P6's final database.
+- Release 1.0 rebuilt from an empty build folder with an empty HOME (run R1):
+  SIGNOFF PASS and every own check, with P6's figures.
+- Release 1.1 (runs Z1 to Z4): the `tap_data` gating as a patch, the bench
+  assertion and directed cases behind `TAP_ZERO` in the existing twelve runs,
+  its expected failure on release 1.0's RTL (in CI), the ECO stage on release
+  1.0's final database with held wiring, and SIGNOFF PASS of its configuration
+  with frozen, equiv, rtl and goals, beside every own check of release 1.1 with
+  its negative case. `make views` wrote its views; the review of its plan is
+  EC1 to EC6 in doc/design_review.rst.
 
 Open:
+
+- Release 1.1 is not released: the release run, `make signoff RELEASE=1` in a
+  clean checkout with an empty build folder and an empty HOME, has not been
+  made, so neither its `--release` verdict nor its overlapped stage times
+  exist yet. Its sign-off ran once, with `--record`, on the ECO stage of run
+  Z4 (started from R1's final database in a build folder restored from R1).
+- The ECO route releases held nets only where the router's own rule check on
+  the spliced DEF finds a violation with a new wire; the router does not keep
+  new wires at corner spacing from held wires by itself (run Z1). Four
+  violations that the check finds among the routed nets themselves are listed
+  and not acted on; sign-off's routing and DRC checks flagged none of them.
+- Sign-off counts the 160 renamed tap registers as removed and added, so the
+  goals on cells added and removed are set from the run (doc/eco_tap_zero.rst).
 
 - Scan chains are not restitched after the tree, so neighbours on a chain
   share a leaf only as far as placement put them together; the hold buffers of
@@ -145,13 +195,14 @@ Open:
   OpenSTA takes an ICG's conditional arc as off once scan_en holds SE at 1; the
   ECO stage, which reads library copies without that condition, repairs the
   rest (32 buffers on P6).
-- Weaknesses found and not yet answered: `tap_data` is unknown after reset
-  while `tap_valid` is low (allowed by the specification, seen in a four-state
-  run); the ports show neither the write-back nor the commit cycle, so the
+- Weaknesses found and not yet answered: in release 1.0, `tap_data` is
+  unknown after reset while `tap_valid` is low (release 1.1 gates it); no
+  drawn mutant falls on release 1.1's new AND, which only the expected failure
+  on release 1.0's RTL covers; the ports show neither the write-back nor the commit cycle, so the
   same-cycle commit case rests on bisection; no run catches a slave that skips
   waiting for a stale acknowledge, and `test_mode` is not simulated; the
-  bench's twelve runs take 39 s together against the 40 s that sign-off
-  advises; the bench cannot build REPLAY_WIDTH 2 or 3, which only the LMS width
+  bench's twelve runs took 39 s together in run B3 against the 40 s that
+  sign-off advises (28.5 s for release 1.1's bench on a loaded machine); the bench cannot build REPLAY_WIDTH 2 or 3, which only the LMS width
   comparison covers; the synchronizer MTBF rests on an assumed time constant
   (doc/plan.rst); the ingress report's negative case tightens a limit rather
   than spoil a layout; the clock tree stage's report is 40 to 50 ps below the
