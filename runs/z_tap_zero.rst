@@ -164,7 +164,10 @@ Sign-off of Z4 (``make signoff-release-1-1 TAP_ZERO_SIGNOFF_FLAGS=--record``,
 Setup is +11.233 ps at SS (release 1.0: +11.246), hold +2.895 ps at FF
 (unchanged), power 89.662 mW, 43,245 placed cells. The record check was not
 applicable, because this run wrote release 1.1's rows of runs/signoff.csv, and
-the run was not made with ``--release``.
+the run was not made with ``--release``. With those rows committed,
+``signoff run signoff/merseburg_eqt_tap_zero.toml --release`` on the same
+database gave ``SIGNOFF PASS merseburg_eqt_tap_zero: 30 passed; not applicable:
+antenna, rebuilt, levels, faults``, with record 20 of 20, in 32.7 min.
 
 Slack by mode and corner, sign-off of R1 against sign-off of Z4
 (compare_slack.py, generated):

@@ -32,8 +32,10 @@ columns in the east.
 ## Targets and results
 
 **Release 1.0** is commit ac8ceca. **Release 1.1** is the ECO of commit
-191df87 on release 1.0's final database; it is signed off (run Z4) but not yet
-released, because its release run, `make signoff RELEASE=1` from a clean
+191df87 on release 1.0's final database. `signoff run
+signoff/merseburg_eqt_tap_zero.toml --release` on run Z4's database gave
+SIGNOFF PASS (30 passed, record 20 of 20; not applicable: antenna, rebuilt,
+levels, faults), but its release run, `make signoff RELEASE=1` from a clean
 checkout with an empty build folder, has not been made.
 
 Rows marked Z4 come from runs R1 and Z4 (runs/z_tap_zero.rst). R1 is `make
@@ -93,7 +95,8 @@ release 1.1's bench on release 1.0's RTL, then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. On a clean
-clone of commit d9b222f with an empty HOME it passed in 17.6 minutes. The whole
+clone of commit 28ee89f with an empty HOME it passed in 23.6 minutes, beside a
+sign-off run. The whole
 rebuild and sign-off of both releases take several hours and are run by hand:
 
     make signoff             # RELEASE=1 runs release 1.1's sign-off with --release
@@ -174,11 +177,11 @@ Closed:
 
 Open:
 
-- Release 1.1 is not released: the release run, `make signoff RELEASE=1` in a
-  clean checkout with an empty build folder and an empty HOME, has not been
-  made, so neither its `--release` verdict nor its overlapped stage times
-  exist yet. Its sign-off ran once, with `--record`, on the ECO stage of run
-  Z4 (started from R1's final database in a build folder restored from R1).
+- Release 1.1's release run, `make signoff RELEASE=1` in a clean checkout with
+  an empty build folder and an empty HOME, has not been made, so its
+  overlapped stage times do not exist yet. Its sign-off ran on the ECO stage
+  of run Z4 (started from R1's final database in a build folder restored from
+  R1), once with `--record` and once with `--release` (SIGNOFF PASS).
 - The ECO route releases held nets only where the router's own rule check on
   the spliced DEF finds a violation with a new wire; the router does not keep
   new wires at corner spacing from held wires by itself (run Z1). Four
