@@ -154,14 +154,14 @@ early: $(BUILD)/3_place.odb
 
 ci-flow: place check-floorplan check-floorplan-negative early
 
-# Sign-off's function checks first, release 1.1's bench on its patched RTL and its expected
-# failure on release 1.0's RTL, then the project's own checks, then the flow through placement
-# with the early sign-off run.
+# Sign-off's function checks first, release 1.1's bench on its patched RTL, its expected
+# failure on release 1.0's RTL and the mutants of the tap port gate with their negative case,
+# then the project's own checks, then the flow through placement with the early sign-off run.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) eco-tap-zero-rtl
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci-tap-zero -j $(THREADS)
-	$(MAKE) check-tap-zero-negative
+	$(MAKE) check-tap-zero-negative check-tap-zero-mutants check-tap-zero-mutants-negative
 	python3 model/test_model.py
 	$(MAKE) check-lms-widths check-lms-widths-negative check-four-state check-four-state-negative
 	$(MAKE) ci-flow

@@ -167,8 +167,14 @@ Function runs
      - ``make check-lms-widths check-four-state`` and their negative targets
      - 90 passed, 0 failed at widths 1 to 3; four-state 8 passed, 0 failed;
        both negative targets fail as intended
+   * - M4
+     - ``make check-tap-zero-mutants`` and its negative target on release
+       1.1's patched RTL (commit c92c488): nine own mutants of the tap port
+       gate, which sign-off's draw does not reach
+     - pass; 9 of 9 killed, control 12 of 12 runs passed; the negative target
+       fails as intended (z_tap_zero.rst)
 
-R1 and Z1 to Z4 are described in z_tap_zero.rst (sign-off excerpts in
+R1, Z1 to Z4 and M4 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

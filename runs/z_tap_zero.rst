@@ -388,3 +388,55 @@ The layout pictures are z_tap_zero_final.png and z_tap_zero_east_edge.png. The
 second shows the east edge from the lowest ``tap_data`` pin to ``tap_valid``:
 new cells in orange, the routes of the changed and released nets in blue, and
 the pins in magenta.
+
+M4: mutants of the tap port gate
+--------------------------------
+
+Sign-off's mutant draw on release 1.1 (30 mutants) puts none on the new
+statement ``assign tap_data = tap_data_held & {160{tap_valid}};``.
+``make check-tap-zero-mutants`` replaces it by each of the nine statements of
+tests/tap_zero_mutants.txt, builds release 1.1's bench as sign-off does, and
+runs the twelve bench runs in their order until one ends in ``BENCH FAIL``. A
+control build of the unmutated statement passed all twelve runs first. Run on
+the patched RTL of commit c92c488 (release 1.1), 3 builds of 4 threads side by
+side, 7.1 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - killed by run
+     - first failure
+   * - inverted enable (``~tap_valid``)
+     - workload (1st)
+     - tap_data while tap_valid is low
+   * - OR for AND
+     - workload (1st)
+     - tap_data while tap_valid is low
+   * - gated by ``tap_ready``
+     - workload (1st)
+     - tap_data while tap_valid is low
+   * - open while ``tap_late`` (an offer withdrawn as late)
+     - grants (7th)
+     - tap_data while tap_valid is low
+   * - open during core reset
+     - reset_core (3rd)
+     - tap_data while tap_valid is low
+   * - lower 80 bits ungated
+     - workload (1st)
+     - tap_data while tap_valid is low
+   * - bit 0 ungated
+     - reset_core (3rd)
+     - tap_data while tap_valid is low
+   * - bit 159 ungated
+     - reset_core (3rd)
+     - tap_data while tap_valid is low
+   * - data rotated by one bit
+     - workload (1st)
+     - tap set is not the cached or default value
+
+Nine of nine were killed. The mutant that leaks during a late withdrawal is
+killed only by the grants run, which holds the directed late case, and the
+single-bit mutants only by reset_core. The negative case
+(``make check-tap-zero-mutants-negative``) lists the unmutated statement as a
+mutant; it survived all twelve runs and the check failed, as intended.

@@ -90,8 +90,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/merseburg_eqt.toml --only lock,design,bench,mutants,coverage`,
 then `make eco-tap-zero-rtl`, `signoff run signoff/merseburg_eqt_tap_zero.toml
---only lock,design,bench` on the patched RTL and the expected failure of
-release 1.1's bench on release 1.0's RTL, then the reference model's
+--only lock,design,bench` on the patched RTL, the expected failure of
+release 1.1's bench on release 1.0's RTL and the nine mutants of the tap port
+gate (`make check-tap-zero-mutants`, with its negative case), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. On a clean
@@ -117,6 +118,7 @@ Other targets:
 | `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
 | `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
 | `make check-tap-zero-negative` | release 1.1's bench on release 1.0's RTL, which must fail on `tap_data` |
+| `make check-tap-zero-mutants` | nine mutants of release 1.1's tap port gate (tests/tap_zero_mutants.txt), each built with release 1.1's bench and run until a run fails, after a control build that must pass all twelve runs; every mutant must be killed (negative twin: the unmutated statement listed as a mutant, which survives) |
 | `make check-tap-zero-four-state` | the four-state run with `tap_data` watched, on release 1.1's final netlist (negative twin: release 1.0's netlist) |
 | `make check-scan-shift` | shifts a pattern through all 13 chains of the final netlist (Icarus) |
 | `make check-clocks`, `make check-gray`, `make check-ingress` | clock insertion and skew, Gray buses and ingress latency from the routed SPEF, one session a corner |
@@ -172,7 +174,9 @@ Closed:
   its expected failure on release 1.0's RTL (in CI), the ECO stage on release
   1.0's final database with held wiring, and SIGNOFF PASS of its configuration
   with frozen, equiv, rtl and goals, beside every own check of release 1.1 with
-  its negative case. `make views` wrote its views; the review of its plan is
+  its negative case. Sign-off's mutant draw does not reach the new gate, so
+  nine own mutants of it are built and run in CI; all nine were killed (run
+  M4). `make views` wrote its views; the review of its plan is
   EC1 to EC6 in doc/design_review.rst.
 
 Open:
@@ -199,9 +203,7 @@ Open:
   ECO stage, which reads library copies without that condition, repairs the
   rest (32 buffers on P6).
 - Weaknesses found and not yet answered: in release 1.0, `tap_data` is
-  unknown after reset while `tap_valid` is low (release 1.1 gates it); no
-  drawn mutant falls on release 1.1's new AND, which only the expected failure
-  on release 1.0's RTL covers; the ports show neither the write-back nor the commit cycle, so the
+  unknown after reset while `tap_valid` is low (release 1.1 gates it); the ports show neither the write-back nor the commit cycle, so the
   same-cycle commit case rests on bisection; no run catches a slave that skips
   waiting for a stale acknowledge, and `test_mode` is not simulated; the
   bench's twelve runs took 39 s together in run B3 against the 40 s that
