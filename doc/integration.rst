@@ -481,6 +481,11 @@ session, and the corner-free views come from the SS session.
    * - ``model.sdc``
      - intermediate copy of the func constraints whose driving cell leaves out
        the clock pins
+   * - ``merseburg_eqt_ss_outputs.txt``, ``merseburg_eqt_tt_outputs.txt``,
+       ``merseburg_eqt_ff_outputs.txt``
+     - earliest and latest arrival at every clocked output, in ps from the
+       launching edge at the clock pin, with the 5 fF output load of the
+       constraints (flow/output_arrivals.tcl)
 
 The timing models are built from ``model.sdc``, because
 ``write_timing_model`` would otherwise add the driving cell of a clock pin to
@@ -489,6 +494,15 @@ the place of the ``BUFx4_ASAP7_75t_R`` that the insertion figures above
 include. The views cover func mode only, and the shift constraints are taken
 from ``constraints/shift.sdc``. The views carry no run name, so a hand-off
 names the run whose database they were written from.
+
+Each output pin of a timing model has one clock-to-output arc, and OpenSTA's
+``write_timing_model`` fills it from the latest path to the pin. A chip that
+reads output hold from the model therefore sees each output change later than
+it can. The ``*_outputs.txt`` reports give the earliest arrival beside it. In
+release 1.0 the model lies up to 95 ps after the earliest arrival at SS
+(``eq_data``) and up to 59 ps at FF; for release 1.1's ``tap_data`` see below.
+Chip-level hold on these outputs is read from the earliest arrivals or from
+flat timing with the netlist and SPEF, not from the models.
 
 Open items
 ----------
@@ -525,9 +539,46 @@ supply straps are release 1.0's (sign-off's frozen check of run Z4).
 - Clock insertion, the port budgets, the Gray buses and the ingress figures
   above hold for release 1.1 unchanged (run Z4); setup is +11.233 ps at SS and
   hold +2.895 ps at FF.
-- ``make views`` writes the timing views of release 1.1 from its own database,
-  so the ``tap_data`` arcs include the ``tap_valid`` path. Pins and outline of
-  the LEF are release 1.0's (frozen check). The views of the two releases were
-  not compared file by file.
+- ``make views`` writes the timing views of release 1.1 from its own database.
+  ``make check-tap-zero-views`` compares them with release 1.0's
+  (scripts/compare_views.py; run V1 in runs/z_tap_zero.rst). Netlist ports,
+  LEF pins, shapes and obstructions are identical, and 52 of the 55 port
+  groups changed by at most 0.5 ps in any Liberty table or output arrival at
+  any corner. The three that changed:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port
+       - Liberty clock-to-output at 5 fF, 1.0 to 1.1
+       - earliest arrival, 1.0 to 1.1
+       - cause
+     * - ``tap_data``
+       - up to +285 ps at SS, +210 at TT, +170 at FF (``tap_data[98]``: 400
+         to 685 ps at SS)
+       - up to +26 ps at SS, +13 at FF (earliest over all bits 337 to 356 ps
+         at SS, 218 to 228 at FF)
+       - the latest path now runs from the ``tap_valid`` register through its
+         new buffer tree and the AND; the earliest still runs from the tap
+         register
+     * - ``eq_data``
+       - up to -19 ps at SS, -17 at FF (``eq_data[151]``)
+       - up to -18 ps at SS, -13 at FF
+       - the ECO rerouted the net into ``tap_valid``'s port buffer, which in
+         release 1.0 ran beside the net into ``eq_data[151]``'s port buffer
+         and added 12 fF of coupling to it
+     * - ``tap_valid``
+       - -4.3 ps at SS, -0.8 at FF
+       - -3.8 ps at SS, -1.1 at FF
+       - the same rerouted net, now shorter
+
+  In release 1.1 the ``tap_data`` model therefore lies up to 325 ps (SS), 240
+  ps (TT) and 196 ps (FF) after the earliest arrival at those pins, against
+  64, 46 and 36 ps in release 1.0. A chip that read hold at ``tap_data`` from
+  the release 1.0 model must take the earliest arrivals of release 1.1's
+  ``*_outputs.txt`` instead; the earliest ``tap_data`` arrival itself moved
+  later, so no hold margin at the receiver shrinks. ``eq_data`` now changes up
+  to 18 ps earlier at SS and 13 ps at FF than in release 1.0, which a
+  receiver's hold margin must cover.
 - The netlist has 169 more cells (43,245 placed), and the 160 tap registers
   carry the names of the patched synthesis, ``tap_data_held[i]``.

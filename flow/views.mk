@@ -16,14 +16,16 @@ ff_LIBS := $(FAST_LIBS)
 
 CORNER_VIEWS := $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).lef
 TIMING_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
+ARRIVAL_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner)_outputs.txt)
 
 .PHONY: release-views timing-views
 
 MODE_VIEWS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-release-views: $(TIMING_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds gray-views
+release-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
+  gray-views
 
-timing-views: $(TIMING_VIEWS)
+timing-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS)
 
 # write_timing_model adds the driving cell of a clock port to every arc of that clock, so the
 # models are built from a copy of the constraints whose driving cell leaves out the clock ports.
@@ -32,7 +34,7 @@ $(VIEWS)/model.sdc: $(FUNC_SDC)
 	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
 	test "$$(grep -c '^set_driving_cell' $@)" = "$$(grep -c '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $@)"
 
-$(VIEWS)/$(TOP)_ss.lib $(CORNER_VIEWS) &: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl $(SLOW_LIBS) $(MACRO_LIBS)
+$(VIEWS)/$(TOP)_ss.lib $(CORNER_VIEWS) &: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl flow/views_open.tcl $(SLOW_LIBS) $(MACRO_LIBS)
 	VIEWS_CORNER=ss VIEWS_LIBS="$(ss_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS)/ss.log flow/views.tcl
@@ -41,11 +43,25 @@ $(VIEWS)/$(TOP)_ss.lib $(CORNER_VIEWS) &: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/mod
 $(VIEWS)/$(TOP)_tt.lib: $(TYPICAL_LIBS)
 $(VIEWS)/$(TOP)_ff.lib: $(FAST_LIBS)
 
-$(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib: $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl $(MACRO_LIBS)
+$(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib: $(VIEWS)/$(TOP)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/views.tcl flow/views_open.tcl $(MACRO_LIBS)
 	VIEWS_CORNER=$* VIEWS_LIBS="$($*_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_SDC=$(VIEWS)/model.sdc VIEWS_DIR=$(VIEWS) \
 	  $(VIEWS_OPENROAD) -log $(VIEWS)/$*.log flow/views.tcl
 	flow/check_log.sh $(VIEWS)/$*.log
+
+# The Liberty models give each output only its latest clock-to-output. These reports give the
+# earliest and latest arrival at every clocked output, one session a corner, from the same
+# database, parasitics and constraints (flow/output_arrivals.tcl).
+$(VIEWS)/$(TOP)_ss_outputs.txt: $(SLOW_LIBS)
+$(VIEWS)/$(TOP)_tt_outputs.txt: $(TYPICAL_LIBS)
+$(VIEWS)/$(TOP)_ff_outputs.txt: $(FAST_LIBS)
+
+$(ARRIVAL_VIEWS): $(VIEWS)/$(TOP)_%_outputs.txt: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS)/model.sdc flow/output_arrivals.tcl flow/views_open.tcl $(MACRO_LIBS)
+	VIEWS_CORNER=$* VIEWS_LIBS="$($*_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(VIEWS)/model.sdc OUTPUT_ARRIVALS=$@.new \
+	  $(VIEWS_OPENROAD) -log $(VIEWS)/$*_outputs.log flow/output_arrivals.tcl
+	flow/check_log.sh $(VIEWS)/$*_outputs.log
+	mv $@.new $@
 
 $(VIEWS)/$(TOP).spef: $(VIEWS_SPEF)
 	cp $< $@
@@ -56,9 +72,9 @@ $(VIEWS)/$(TOP).gds: $(VIEWS_GDS)
 # The constraints of each mode as sign-off reads them, with the port budgets resolved.
 $(VIEWS)/$(TOP)_func.sdc: $(FUNC_SDC)
 $(VIEWS)/$(TOP)_shift.sdc: $(SHIFT_SDC)
-$(MODE_VIEWS): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl
+$(MODE_VIEWS): $(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/views_sdc.tcl flow/views_open.tcl $(SLOW_LIBS)
 	@mkdir -p $(@D)
-	VIEWS_MODE=$* VIEWS_MODE_SDC=$(filter %.sdc,$^) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	VIEWS_MODE=$* VIEWS_SDC=$(filter %.sdc,$^) VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_DIR=$(VIEWS) $(VIEWS_OPENROAD) -log $(VIEWS)/$*_sdc.log flow/views_sdc.tcl
 	flow/check_log.sh $(VIEWS)/$*_sdc.log
 

@@ -173,8 +173,15 @@ Function runs
        gate, which sign-off's draw does not reach
      - pass; 9 of 9 killed, control 12 of 12 runs passed; the negative target
        fails as intended (z_tap_zero.rst)
+   * - V1
+     - ``make check-tap-zero-views`` and its negative target: the views of
+       release 1.0 (R1) and release 1.1 (Z4) compared
+     - pass; ports, LEF and 52 of 55 port groups unchanged within 0.5 ps;
+       ``tap_data`` clock-to-output up to +285 ps at SS, ``eq_data[151]``
+       -19 ps and ``tap_valid`` -4 ps through a rerouted neighbour
+       (z_tap_zero.rst)
 
-R1, Z1 to Z4 and M4 are described in z_tap_zero.rst (sign-off excerpts in
+R1, Z1 to Z4, M4 and V1 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

@@ -440,3 +440,41 @@ killed only by the grants run, which holds the directed late case, and the
 single-bit mutants only by reset_core. The negative case
 (``make check-tap-zero-mutants-negative``) lists the unmutated statement as a
 mutant; it survived all twelve runs and the check failed, as intended.
+
+V1: views of release 1.0 and release 1.1 compared
+-------------------------------------------------
+
+The release views of R1's final database (release 1.0) and of Z4's (release
+1.1), each with its output arrival reports (flow/output_arrivals.tcl, one
+OpenROAD session a corner, 46 s each), written by the flow/views.mk of the
+commit that records V1 (5.0 minutes for both, four sessions at a time), then
+``make check-tap-zero-views``: pass, and its negative case (release 1.0's
+views against themselves) fails as intended. Excerpt of
+build/views/release_1_1_against_1_0.txt, SS:
+
+.. code-block:: text
+
+   netlist: 53 port declarations, identical
+   LEF: SIZE 220.32 BY 159.84 ;, 811 pins with 844 shapes, 15 obstruction shapes, identical
+   Liberty SS: 811 pins, 3163 tables compared
+     eq_data (192 pins): ... near the 5 fF load -19.39 ps, eq_data[151] cell_fall at 5.76 fF: 563.50 to 544.10 ps
+     tap_data (160 pins): ... near the 5 fF load +285.52 ps, tap_data[98] cell_rise at 5.76 fF: 399.50 to 685.02 ps
+     tap_onu (8 pins): largest table change +0.50 ps
+     tap_valid (1 pins): ... near the 5 fF load -4.31 ps, tap_valid cell_rise at 5.76 fF: 565.01 to 560.70 ps
+     52 other port groups within 1.0 ps (largest change 0.50 ps)
+     outputs at SS: earliest arrival, and how far it lies before the Liberty model's clock-to-output at 5 fF (release old / new)
+       eq_data (192): earliest 439.7 / 439.7 ps, model minus earliest up to 94.7 / 94.7 ps; largest move earliest -17.8, latest -18.1 ps
+       tap_data (160): earliest 336.6 / 355.8 ps, model minus earliest up to 63.5 / 325.3 ps; largest move earliest +25.6, latest +299.7 ps
+       tap_valid (1): earliest 477.0 / 473.2 ps, model minus earliest up to 85.9 / 85.4 ps; largest move earliest -3.8, latest -4.4 ps
+   VIEWS AGREE as expected
+
+The ``eq_data[151]`` change was traced in the SPEF: the net from its
+``wire1101`` buffer to its port buffer has the same wires in both releases, but
+lost 8.1 fF (22.7 to 14.5 fF), of which 12.0 fF had been coupling to
+``tap_valid3695``, the net into ``tap_valid``'s port buffer, which the ECO
+rerouted to feed the new buffer tree. Of the 44,757 nets of release 1.0, 181
+changed total capacitance in release 1.1's SPEF.
+
+The comparison also shows that every Liberty model's clock-to-output lies after
+the earliest arrival at its pin, by up to 95 ps at SS in both releases and by
+up to 325 ps at ``tap_data`` in release 1.1 (doc/integration.rst).

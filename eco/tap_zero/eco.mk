@@ -216,3 +216,24 @@ views:
 
 views-release-1-0:
 	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_0
+
+# WHAT CHANGED FOR CHIP INTEGRATION
+# Compares the views of the two releases (scripts/compare_views.py): netlist ports, LEF pins
+# and obstructions must be identical, and every Liberty table and output arrival must stay
+# within 1 ps, except at tap_data, which must change (the AND and the tap_valid tree), and at
+# tap_valid and eq_data, which may: the ECO reroutes the net into tap_valid's port buffer,
+# which in release 1.0 ran beside the net into eq_data[151]'s port buffer and coupled 12 fF
+# into it. Both releases' views must have been written (make views views-release-1-0).
+# The negative case compares release 1.0's views with themselves, where tap_data can't change.
+VIEWS_COMPARE := python3 scripts/compare_views.py --top $(TOP) --expect-changed tap_data \
+  --allow-changed tap_valid eq_data --tolerance-ps 1.0 --load-ff 5
+
+.PHONY: check-tap-zero-views check-tap-zero-views-negative
+
+check-tap-zero-views:
+	$(VIEWS_COMPARE) build/views/release_1_0 build/views/release_1_1 --report build/views/release_1_1_against_1_0.txt
+
+check-tap-zero-views-negative:
+	! $(VIEWS_COMPARE) build/views/release_1_0 build/views/release_1_0 > build/views/negative.txt
+	grep '^FAIL tap_data was expected to change' build/views/negative.txt | sed 's/^/negative case, failure intended: /'
+	test "$$(grep -c '^FAIL' build/views/negative.txt)" = 1

@@ -114,7 +114,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
-| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF, the earliest and latest arrival at every output at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make check-tap-zero-views` | compares the views of both releases (after the two targets above): ports and LEF identical, only `tap_data` (which must change), `tap_valid` and `eq_data` may move by more than 1 ps (negative twin: release 1.0's views against themselves) |
 | `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
 | `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
 | `make check-tap-zero-negative` | release 1.1's bench on release 1.0's RTL, which must fail on `tap_data` |
@@ -176,7 +177,12 @@ Closed:
   with frozen, equiv, rtl and goals, beside every own check of release 1.1 with
   its negative case. Sign-off's mutant draw does not reach the new gate, so
   nine own mutants of it are built and run in CI; all nine were killed (run
-  M4). `make views` wrote its views; the review of its plan is
+  M4). `make views` wrote its views, and `make check-tap-zero-views` compared
+  them with release 1.0's (run V1): the `tap_data` models now carry the
+  `tap_valid` path (up to +285 ps clock-to-output at SS), and `eq_data[151]`
+  is 19 ps faster, since the ECO rerouted a net that coupled into it. The
+  Liberty models give only the latest clock-to-output, so the views now also
+  carry the earliest arrival at each output (doc/integration.rst). The review of its plan is
   EC1 to EC6 in doc/design_review.rst.
 
 Open:
@@ -190,7 +196,16 @@ Open:
   the spliced DEF finds a violation with a new wire; the router does not keep
   new wires at corner spacing from held wires by itself (run Z1). Four
   violations that the check finds among the routed nets themselves are listed
-  and not acted on; sign-off's routing and DRC checks flagged none of them.
+  and not acted on: all four lie at one spot of one new net,
+  `eco_tap_zero_data_91` on M2 at (216.02, 31.93) um, an 8 nm gap between two
+  of its own shapes in the DEF (end-of-line keep-out and spacing); sign-off's
+  routing and DRC checks, which read the database and the GDS, flagged none
+  of them. Why the DEF shows the gap has not been analysed.
+- The Liberty models give each output only its latest clock-to-output, so a
+  chip that reads hold from them sees outputs change up to 95 ps (SS) after
+  they can, and up to 325 ps at release 1.1's `tap_data`; the views carry the
+  earliest arrivals beside them (run V1), and no model with min and max arcs
+  is written.
 - Sign-off counts the 160 renamed tap registers as removed and added, so the
   goals on cells added and removed are set from the run (doc/eco_tap_zero.rst).
 
