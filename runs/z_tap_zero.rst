@@ -108,11 +108,15 @@ The same stage with the renames and the route check, on R1's final database.
      - none
 
 Each attempt took 2.5 to 3.7 min for the scratch route and about 1 min for the
-check. The check lists four violations that it does not release, since they
-involve only routed nets (three end-of-line and one spacing marker inside
-``eco_tap_zero_data_91``, and a corner spacing between ``eco_tap_zero_data_34``
-and ``net6635`` on M4); sign-off's routing and DRC checks flagged none of them in
-Z1 or Z4. The whole stage took 25.7 min: edit 1.5 min, route and check 20 min,
+check. The check lists violations that it does not release, since they
+involve only routed nets: after the last attempt four, three end-of-line
+markers and one spacing marker inside ``eco_tap_zero_data_91`` on M2 at
+(216.023 to 216.031, 31.932 to 31.950) um, and in attempts 1 and 2 also a
+corner spacing between ``eco_tap_zero_data_34`` and ``net6635`` on M4, gone
+from attempt 3. Sign-off's routing and DRC checks flagged none of them in Z1 or
+Z4. The four markers mark the 8 nm between the M2 shapes of the net's VIA23 and
+VIA12, which its 36 nm M2 wire spans: in the final GDS the net's M2 there is
+one solid 59 x 18 nm shape (read with KLayout). The whole stage took 25.7 min: edit 1.5 min, route and check 20 min,
 fill, database, extraction, reports and GDS 4 min.
 
 .. list-table::

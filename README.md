@@ -197,10 +197,12 @@ Open:
   new wires at corner spacing from held wires by itself (run Z1). Four
   violations that the check finds among the routed nets themselves are listed
   and not acted on: all four lie at one spot of one new net,
-  `eco_tap_zero_data_91` on M2 at (216.02, 31.93) um, an 8 nm gap between two
-  of its own shapes in the DEF (end-of-line keep-out and spacing); sign-off's
-  routing and DRC checks, which read the database and the GDS, flagged none
-  of them. Why the DEF shows the gap has not been analysed.
+  `eco_tap_zero_data_91` on M2 at (216.02, 31.93) um, an 8 nm gap between the
+  M2 shapes of its two vias (end-of-line keep-out and spacing). Its 36 nm M2
+  wire spans that gap, and in the final GDS the net's M2 there is one solid
+  59 x 18 nm shape (read with KLayout), so the gap is not in the layout;
+  sign-off's routing and DRC checks flagged none of the four. Why the router's
+  check on the DEF does not count the wire has not been analysed.
 - The Liberty models give each output only its latest clock-to-output, so a
   chip that reads hold from them sees outputs change up to 95 ps (SS) after
   they can, and up to 325 ps at release 1.1's `tap_data`; the views carry the
