@@ -95,9 +95,9 @@ release 1.1's bench on release 1.0's RTL and the nine mutants of the tap port
 gate (`make check-tap-zero-mutants`, with its negative case), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
-negative case, and `signoff run --early` on the placed database. On a clean
-clone of commit 28ee89f with an empty HOME it passed in 23.6 minutes, beside a
-sign-off run. The whole
+negative case, and `signoff run --early` on the placed database. `.ci/run` on
+a clean clone of commit 7a32017 with an empty HOME and an empty build folder
+passed in 28.5 minutes, beside the release run's detailed route. The whole
 rebuild and sign-off of both releases take several hours and are run by hand:
 
     make signoff             # RELEASE=1 runs release 1.1's sign-off with --release
