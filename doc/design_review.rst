@@ -422,4 +422,8 @@ table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
        and release 1.0's sign-off beside the ECO, and signs off release 1.1
        once, under ``RELEASE=1``.
      - stage times of the release run
-     - open, the release run has not been made
+     - closed: the release run R2 (``make signoff RELEASE=1`` from a clean
+       clone of c92c488 with an empty build folder and HOME) took 2 h 59 min
+       with the overlaps, the ECO stage (28.6 min) beside release 1.0's
+       sign-off (29.2 min), and passed both releases
+       (runs/z_tap_zero.rst)

@@ -522,7 +522,9 @@ team:
 Release 1.1
 -----------
 
-Release 1.1 changes one behaviour at the pins. ``tap_data`` is 0 in every core
+Release 1.1 is commit c92c488, signed off under ``--release`` in its release
+run R2 (runs/z_tap_zero.rst), whose databases equal run Z4's. It changes one
+behaviour at the pins. ``tap_data`` is 0 in every core
 cycle in which ``tap_valid`` is 0, from the first ``core_clk`` edge at which
 ``core_rst_n`` is low (Merseburg-EQT interface specification, section Tap
 sets). Release 1.0 held the last set read from the cache there, and was unknown

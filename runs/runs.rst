@@ -112,6 +112,17 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 43,076 placed, 6,370 um2
+   * - R2
+     - clean clone of c92c488 (release 1.1 release run), empty build folder
+       and HOME
+     - ``make signoff RELEASE=1``: release 1.0 SIGNOFF PASS, release 1.1
+       SIGNOFF PASS under ``--release``, every own check; 2 h 59 min
+     - +11.2 at SS for both, R1's and Z4's databases byte for byte
+     - as R1
+     - +2.9 (func FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 43,076 and 43,245 placed
    * - Z1
      - ECO of 11c1bb2 on R1's final database
      - ECO stage, GDS, sign-off: FAIL on rtl, frozen, routing and drc
@@ -181,7 +192,7 @@ Function runs
        -19 ps and ``tap_valid`` -4 ps through a rerouted neighbour
        (z_tap_zero.rst)
 
-R1, Z1 to Z4, M4 and V1 are described in z_tap_zero.rst (sign-off excerpts in
+R1, Z1 to Z4, R2, M4 and V1 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

@@ -1,5 +1,5 @@
-R1 and Z1 to Z4: release 1.0 rebuilt, and the tap_data ECO of release 1.1
-=========================================================================
+R1, Z1 to Z4 and R2: release 1.0 rebuilt, the tap_data ECO of release 1.1, and the release run
+==============================================================================================
 
 R1: release 1.0 from an empty build folder
 ------------------------------------------
@@ -482,3 +482,68 @@ changed total capacitance in release 1.1's SPEF.
 The comparison also shows that every Liberty model's clock-to-output lies after
 the earliest arrival at its pin, by up to 95 ps at SS in both releases and by
 up to 325 ps at ``tap_data`` in release 1.1 (doc/integration.rst).
+
+R2: the release run
+-------------------
+
+``make signoff RELEASE=1`` in a clean clone of commit c92c488, with an empty
+build folder and an empty HOME, 8 threads and 14 in the ECO stage, from
+04:00:13 to 06:58:56 UTC: 2 h 59 min on 15 cores. The machine also ran a CI
+rehearsal (28.5 min, during detailed route) and the views of run V1 (during
+placement and global route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended after (min)
+     - beside it
+   * - synthesis of release 1.0
+     - 1.4
+     - synthesis of release 1.1 (1.4) and its port cones (1.5)
+   * - floorplan, scan swap
+     - 1.7
+     -
+   * - placement
+     - 7.9
+     -
+   * - clock tree and shift repair
+     - 13.3
+     -
+   * - global route
+     - 23.3
+     -
+   * - detailed route
+     - 79.0
+     -
+   * - ECO stage of release 1.0 (full reroute)
+     - 120.7
+     -
+   * - final database and GDS of release 1.0
+     - 125.6
+     -
+   * - sign-off of release 1.0 beside every own check
+     - 154.8
+     - ECO stage of release 1.1, 125.6 to 154.2 (28.6 min: edit 1.8, five
+       routes and checks 23.1, finish and GDS 3.7)
+   * - sign-off of release 1.1 under ``--release`` beside every own check
+     - 178.7
+     -
+
+Results:
+
+- Release 1.0: ``SIGNOFF PASS merseburg_eqt: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``, record 20 of 20, every own check
+  with its negative case passed. Its final database is R1's, byte for byte
+  (the GDS differs only in its header's date), so the figures are R1's and
+  P6's: setup +11.246 ps, hold +2.895 ps, 89.663 mW, 43,076 placed cells.
+- Release 1.1: ``SIGNOFF PASS merseburg_eqt_tap_zero: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, record 20 of 20, report
+  with ``release`` true and no check left out; every own check of release 1.1
+  with its negative case passed. The ECO stage repeated Z4 exactly: the same
+  five routes releasing the same 16 nets, and a final database equal to Z4's
+  byte for byte; setup +11.233 ps, hold +2.895 ps, 89.662 mW, 43,245 placed
+  cells.
+- The release run left the checkout unchanged (``git status`` clean).
+
+Excerpts of both sign-off logs are in z_tap_zero_signoff_excerpts.txt.

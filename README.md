@@ -31,14 +31,18 @@ columns in the east.
 
 ## Targets and results
 
-**Release 1.0** is commit ac8ceca. **Release 1.1** is the ECO of commit
-191df87 on release 1.0's final database. `signoff run
-signoff/merseburg_eqt_tap_zero.toml --release` on run Z4's database gave
-SIGNOFF PASS (30 passed, record 20 of 20; not applicable: antenna, rebuilt,
-levels, faults), but its release run, `make signoff RELEASE=1` from a clean
-checkout with an empty build folder, has not been made.
+**Release 1.0** is commit ac8ceca. **Release 1.1** is commit c92c488: its
+release run R2, `make signoff RELEASE=1` in a clean clone with an empty build
+folder and an empty HOME, rebuilt release 1.0 (SIGNOFF PASS, 29 passed, record
+20 of 20) and signed off release 1.1 under `--release` (SIGNOFF PASS, 30
+passed, record 20 of 20; not applicable: antenna, rebuilt, levels, faults),
+each with every own check and negative case, in 2 h 59 min. R2's final
+databases equal R1's and Z4's byte for byte, so the figures below are R2's.
+Later commits add checks, view reports and records, and change no design file,
+flow stage, ECO stage or sign-off configuration.
 
-Rows marked Z4 come from runs R1 and Z4 (runs/z_tap_zero.rst). R1 is `make
+Rows marked Z4 come from runs R1 and Z4 (runs/z_tap_zero.rst), which R2
+repeated. R1 is `make
 signoff` in a clean clone of ac8ceca with an empty build folder and an empty
 HOME: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults) with every own check and negative case passing, and the figures
@@ -183,15 +187,14 @@ Closed:
   is 19 ps faster, since the ECO rerouted a net that coupled into it. The
   Liberty models give only the latest clock-to-output, so the views now also
   carry the earliest arrival at each output (doc/integration.rst). The review of its plan is
-  EC1 to EC6 in doc/design_review.rst.
+  EC1 to EC6 in doc/design_review.rst, all closed.
+- Release 1.1's release run R2 (runs/z_tap_zero.rst): `make signoff
+  RELEASE=1` from a clean clone of c92c488 with an empty build folder and
+  HOME gave SIGNOFF PASS for release 1.0 and, under `--release`, for release
+  1.1, with every own check, in 2 h 59 min on 15 cores.
 
 Open:
 
-- Release 1.1's release run, `make signoff RELEASE=1` in a clean checkout with
-  an empty build folder and an empty HOME, has not been made, so its
-  overlapped stage times do not exist yet. Its sign-off ran on the ECO stage
-  of run Z4 (started from R1's final database in a build folder restored from
-  R1), once with `--record` and once with `--release` (SIGNOFF PASS).
 - The ECO route releases held nets only where the router's own rule check on
   the spliced DEF finds a violation with a new wire; the router does not keep
   new wires at corner spacing from held wires by itself (run Z1). Four
