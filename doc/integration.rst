@@ -486,6 +486,12 @@ session, and the corner-free views come from the SS session.
      - earliest and latest arrival at every clocked output, in ps from the
        launching edge at the clock pin, with the 5 fF output load of the
        constraints (flow/output_arrivals.tcl)
+   * - ``merseburg_eqt_ss_late.lib``, ``merseburg_eqt_ss_early.lib`` and
+       their TT and FF twins
+     - the timing models with each clocked output's clock-to-output moved to
+       the block's latest (late, for setup) or earliest (early, for hold)
+       arrival at 5 fF (scripts/twin_liberty.py); read them with
+       ``read_liberty -max`` and ``read_liberty -min``
 
 The timing models are built from ``model.sdc``, because
 ``write_timing_model`` would otherwise add the driving cell of a clock pin to
@@ -495,14 +501,23 @@ include. The views cover func mode only, and the shift constraints are taken
 from ``constraints/shift.sdc``. The views carry no run name, so a hand-off
 names the run whose database they were written from.
 
-Each output pin of a timing model has one clock-to-output arc, and OpenSTA's
-``write_timing_model`` fills it from the latest path to the pin. A chip that
-reads output hold from the model therefore sees each output change later than
-it can. The ``*_outputs.txt`` reports give the earliest arrival beside it. In
-release 1.0 the model lies up to 95 ps after the earliest arrival at SS
-(``eq_data``) and up to 59 ps at FF; for release 1.1's ``tap_data`` see below.
-Chip-level hold on these outputs is read from the earliest arrivals or from
-flat timing with the netlist and SPEF, not from the models.
+Each output pin of a timing model has one clock-to-output arc. OpenSTA's
+``write_timing_model`` fills it from the latest path to the pin, and its table
+leaves out the wire from the port buffer to the pin and the late derate on that
+buffer. A chip that times the block with the plain models therefore sees each
+output change later than it can (hold) and arrive earlier than it does
+(setup). Timed as a chip would (``make check-views``, run V2), the plain SS
+model of release 1.0 or 1.1 lies up to 21.9 ps before the block's own latest
+arrival and up to 78.5 ps (release 1.0) or 317.2 ps (release 1.1, ``tap_data``)
+after its earliest. The views therefore carry a late and an early twin of each
+model, whose output tables are moved to the block's latest and earliest
+arrivals at 5 fF: a chip reads the late twin with ``read_liberty -max`` and the
+early twin with ``read_liberty -min``. So timed, every output of both releases
+lies within 4.7 ps after the block's latest arrival and from 25.1 ps before to
+1.7 ps after its earliest (the receiver's pin adds load; the twin moves both
+edges by the later edge's shift) at SS, TT and FF. The plain models stay in the
+views as written. The input checks of the models (setup and hold at the inputs)
+were not compared with the block's own timing.
 
 Open items
 ----------
@@ -574,12 +589,12 @@ supply straps are release 1.0's (sign-off's frozen check of run Z4).
        - -3.8 ps at SS, -1.1 at FF
        - the same rerouted net, now shorter
 
-  In release 1.1 the ``tap_data`` model therefore lies up to 325 ps (SS), 240
-  ps (TT) and 196 ps (FF) after the earliest arrival at those pins, against
-  64, 46 and 36 ps in release 1.0. A chip that read hold at ``tap_data`` from
-  the release 1.0 model must take the earliest arrivals of release 1.1's
-  ``*_outputs.txt`` instead; the earliest ``tap_data`` arrival itself moved
-  later, so no hold margin at the receiver shrinks. ``eq_data`` now changes up
+  In release 1.1 the plain ``tap_data`` model therefore lies up to 325 ps
+  (SS), 240 ps (TT) and 196 ps (FF) after the earliest arrival at those pins,
+  against 64, 46 and 36 ps in release 1.0. A chip that read hold at
+  ``tap_data`` from release 1.0's plain model must read release 1.1's early
+  twin; the earliest ``tap_data`` arrival itself moved later, so no hold
+  margin at the receiver shrinks. ``eq_data`` now changes up
   to 18 ps earlier at SS and 13 ps at FF than in release 1.0, which a
   receiver's hold margin must cover.
 - The netlist has 169 more cells (43,245 placed), and the 160 tap registers

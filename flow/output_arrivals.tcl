@@ -3,7 +3,9 @@
 # port has a much earlier path too, a top level that reads hold from the Liberty model sees
 # the port change later than it does. This report gives, for every output port clocked by a
 # clock of the block, the earliest and the latest arrival at the port from the clock port's
-# edge, with the output load of the constraints, so that the hand-off carries both.
+# edge, with the output load of the constraints, so that the hand-off carries both. Outputs
+# without an output delay in func mode (scan_out) are reported too, as the model has arcs for
+# them. scripts/early_liberty.py builds the early twin of the model from this report.
 #
 # Written in a session of its own for each corner, from the same database, parasitics and
 # constraints as the Liberty model of that corner (flow/views.mk).
@@ -12,7 +14,7 @@ source flow/views_open.tcl
 # The arrival of the last point of the worst path to PORT, in ps from the launching clock edge
 # at the clock port. A port with no clocked path gives an empty result.
 proc port_arrival {port delay} {
-  set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -unconstrained]
   if {[llength $paths] != 1} {
     return {}
   }

@@ -17,15 +17,16 @@ ff_LIBS := $(FAST_LIBS)
 CORNER_VIEWS := $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_pg.v $(VIEWS)/$(TOP).lef
 TIMING_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
 ARRIVAL_VIEWS := $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner)_outputs.txt)
+TWIN_VIEWS    := $(foreach corner,ss tt ff,$(foreach edge,early late,$(VIEWS)/$(TOP)_$(corner)_$(edge).lib))
 
 .PHONY: release-views timing-views
 
 MODE_VIEWS := $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 
-release-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
+release-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS) $(TWIN_VIEWS) $(CORNER_VIEWS) $(MODE_VIEWS) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
   gray-views
 
-timing-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS)
+timing-views: $(TIMING_VIEWS) $(ARRIVAL_VIEWS) $(TWIN_VIEWS)
 
 # write_timing_model adds the driving cell of a clock port to every arc of that clock, so the
 # models are built from a copy of the constraints whose driving cell leaves out the clock ports.
@@ -62,6 +63,38 @@ $(ARRIVAL_VIEWS): $(VIEWS)/$(TOP)_%_outputs.txt: $(VIEWS_DB) $(VIEWS_SPEF) $(VIE
 	  $(VIEWS_OPENROAD) -log $(VIEWS)/$*_outputs.log flow/output_arrivals.tcl
 	flow/check_log.sh $(VIEWS)/$*_outputs.log
 	mv $@.new $@
+
+# The early (hold) and late (setup) twins of each model: every clocked output's
+# clock-to-output moved to its earliest, or latest, arrival at the constraints' 5 fF load
+# (scripts/twin_liberty.py). A top level reads the late twin with read_liberty -max and the
+# early twin with read_liberty -min.
+$(filter %_early.lib,$(TWIN_VIEWS)): $(VIEWS)/$(TOP)_%_early.lib: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%_outputs.txt \
+  scripts/twin_liberty.py scripts/compare_views.py
+	python3 scripts/twin_liberty.py $(wordlist 1,2,$^) $@ --edge early --top $(TOP) --load-ff 5
+
+$(filter %_late.lib,$(TWIN_VIEWS)): $(VIEWS)/$(TOP)_%_late.lib: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%_outputs.txt \
+  scripts/twin_liberty.py scripts/compare_views.py
+	python3 scripts/twin_liberty.py $(wordlist 1,2,$^) $@ --edge late --top $(TOP) --load-ff 5
+
+# The twins as a chip would read them: a top level with one receiving flop on every clocked
+# output, timed in OpenSTA at each corner against the block's own arrivals
+# (scripts/check_twin_views.py). The negative case reads the unchanged model as both twins,
+# whose single arc is later than the block's earliest arrivals.
+TWIN_RECEIVER := DFFHQNx1_ASAP7_75t_R
+TWIN_CHECK = python3 scripts/check_twin_views.py $(VIEWS) --top $(TOP) --corner $(corner) \
+  --receiver-lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(shell echo $(corner) | tr a-z A-Z)_nldm_220123.lib \
+  --receiver $(TWIN_RECEIVER)
+
+.PHONY: check-views check-views-negative
+
+check-views: $(TWIN_VIEWS)
+	$(foreach corner,ss tt ff,$(TWIN_CHECK) --out $(VIEWS)/twin_check_$(corner) &&) true
+
+check-views-negative: $(TWIN_VIEWS)
+	! $(foreach corner,ss,$(TWIN_CHECK) --out $(VIEWS)/twin_check_negative \
+	  --min-lib $(VIEWS)/$(TOP)_$(corner).lib --max-lib $(VIEWS)/$(TOP)_$(corner).lib) > $(VIEWS)/twin_check_negative.txt
+	grep 'outside the limits' $(VIEWS)/twin_check_negative.txt | sed 's/^/negative case, failure intended: /'
+	grep -q '^check_twin_views: FAIL .*: earliest arrival at the receiver' $(VIEWS)/twin_check_negative.txt
 
 $(VIEWS)/$(TOP).spef: $(VIEWS_SPEF)
 	cp $< $@

@@ -191,8 +191,15 @@ Function runs
        ``tap_data`` clock-to-output up to +285 ps at SS, ``eq_data[151]``
        -19 ps and ``tap_valid`` -4 ps through a rerouted neighbour
        (z_tap_zero.rst)
+   * - V2
+     - ``make check-views`` and its negative target on the views of both
+       releases: the late and early twins of the timing models, timed at a
+       receiver on every clocked output at SS, TT and FF
+     - pass; latest within 4.7 ps after the block's, earliest from 25.1 ps
+       before to 1.7 ps after; the plain model fails, up to 21.9 ps early for
+       setup and 317 ps late for hold (z_tap_zero.rst)
 
-R1, Z1 to Z4, R2, M4 and V1 are described in z_tap_zero.rst (sign-off excerpts in
+R1, Z1 to Z4, R2, M4, V1 and V2 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

@@ -547,3 +547,36 @@ Results:
 - The release run left the checkout unchanged (``git status`` clean).
 
 Excerpts of both sign-off logs are in z_tap_zero_signoff_excerpts.txt.
+
+V2: the timing models as a chip reads them
+------------------------------------------
+
+``make check-views`` and ``make check-views-negative`` on the views of both
+releases (V1's databases), with the late and early twins of
+scripts/twin_liberty.py: a top level with the block and one
+``DFFHQNx1_ASAP7_75t_R`` on each of the 411 clocked outputs, timed in OpenSTA
+with the late twin under ``read_liberty -max`` and the early twin under
+``read_liberty -min``, against the block's own arrivals
+(``*_outputs.txt``). Both releases gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest at the receiver against the block's
+     - latest at the receiver against the block's
+   * - SS
+     - 25.1 ps before to 1.4 ps after
+     - 0.0 ps before to 4.7 ps after
+   * - TT
+     - 12.4 ps before to 1.7 ps after
+     - 0.0 ps before to 2.4 ps after
+   * - FF
+     - 14.2 ps before to 1.4 ps after
+     - 0.0 ps before to 1.6 ps after
+
+The negative case reads the plain SS model as both: earliest up to 78.5 ps
+after the block's (release 1.0) and 317.2 ps (release 1.1, ``tap_data``), and
+latest up to 21.9 ps before it, 784 outputs and edges outside the limits. The
+late twins moved 400 (SS), 407 (TT) and 411 (FF) of the 411 outputs later, by
+up to 23.4, 18.2 and 15.2 ps (``eq_data[123]``).

@@ -118,7 +118,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
-| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF, the earliest and latest arrival at every output at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make check-views` | the late and early twins of the timing models (`VIEWS=` a views folder, release 1.0's by default) timed as a chip reads them: a receiving flop on every clocked output, in OpenSTA at SS, TT and FF, against the block's own arrivals (negative twin: the plain model read as both) |
 | `make check-tap-zero-views` | compares the views of both releases (after the two targets above): ports and LEF identical, only `tap_data` (which must change), `tap_valid` and `eq_data` may move by more than 1 ps (negative twin: release 1.0's views against themselves) |
 | `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
 | `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
@@ -185,8 +186,11 @@ Closed:
   them with release 1.0's (run V1): the `tap_data` models now carry the
   `tap_valid` path (up to +285 ps clock-to-output at SS), and `eq_data[151]`
   is 19 ps faster, since the ECO rerouted a net that coupled into it. The
-  Liberty models give only the latest clock-to-output, so the views now also
-  carry the earliest arrival at each output (doc/integration.rst). The review of its plan is
+  plain Liberty models give one clock-to-output, up to 22 ps early for setup
+  and up to 317 ps late for hold at SS; the views now carry late and early
+  twins, which `make check-views` times within 4.7 ps of the block's latest
+  and 25.1 ps of its earliest arrivals at every corner (run V2,
+  doc/integration.rst). The review of its plan is
   EC1 to EC6 in doc/design_review.rst, all closed.
 - Release 1.1's release run R2 (runs/z_tap_zero.rst): `make signoff
   RELEASE=1` from a clean clone of c92c488 with an empty build folder and
@@ -206,11 +210,11 @@ Open:
   59 x 18 nm shape (read with KLayout), so the gap is not in the layout;
   sign-off's routing and DRC checks flagged none of the four. Why the router's
   check on the DEF does not count the wire has not been analysed.
-- The Liberty models give each output only its latest clock-to-output, so a
-  chip that reads hold from them sees outputs change up to 95 ps (SS) after
-  they can, and up to 325 ps at release 1.1's `tap_data`; the views carry the
-  earliest arrivals beside them (run V1), and no model with min and max arcs
-  is written.
+- The late and early twins of the timing models correct only the outputs'
+  clock-to-output; the input setup and hold checks of the models were not
+  compared with the block's own timing, and the twins move both edges of an
+  output by the later edge's shift, so hold read from the early twin is up
+  to 25 ps pessimistic at SS (run V2).
 - Sign-off counts the 160 renamed tap registers as removed and added, so the
   goals on cells added and removed are set from the run (doc/eco_tap_zero.rst).
 
@@ -231,6 +235,6 @@ Open:
   comparison covers; the synchronizer MTBF rests on an assumed time constant
   (doc/plan.rst); the ingress report's negative case tightens a limit rather
   than spoil a layout; the clock tree stage's report is 40 to 50 ps below the
-  trials' for the same settings, which we have not analysed; SRAM timing,
+  trials' for the same settings, which has not been analysed; SRAM timing,
   power and IR figures are estimates from abstract models (typical-only
   Liberty with a 10% derate).
