@@ -450,8 +450,8 @@ V1: views of release 1.0 and release 1.1 compared
 
 The release views of R1's final database (release 1.0) and of Z4's (release
 1.1), each with its output arrival reports (flow/output_arrivals.tcl, one
-OpenROAD session a corner, 46 s each), written by the flow/views.mk of the
-commit that records V1 (5.0 minutes for both, four sessions at a time), then
+OpenROAD session a corner, 46 s each), written by the flow/views.mk of commit
+7a32017 (5.0 minutes for both, four sessions at a time), then
 ``make check-tap-zero-views``: pass, and its negative case (release 1.0's
 views against themselves) fails as intended. Excerpt of
 build/views/release_1_1_against_1_0.txt, SS:
@@ -479,8 +479,10 @@ lost 8.1 fF (22.7 to 14.5 fF), of which 12.0 fF had been coupling to
 rerouted to feed the new buffer tree. Of the 44,757 nets of release 1.0, 181
 changed total capacitance in release 1.1's SPEF.
 
-The comparison also shows that every Liberty model's clock-to-output lies after
-the earliest arrival at its pin, by up to 95 ps at SS in both releases and by
+With the output reports of run V2, which add ``scan_out``, the comparison
+passes again with the same figures (``scan_out`` unchanged). The comparison also
+shows that every Liberty model's clock-to-output lies after the earliest arrival
+at its pin, by up to 95 ps at SS in both releases and by
 up to 325 ps at ``tap_data`` in release 1.1 (doc/integration.rst).
 
 R2: the release run
