@@ -490,8 +490,19 @@ session, and the corner-free views come from the SS session.
        their TT and FF twins
      - the timing models with each clocked output's clock-to-output moved to
        the block's latest (late, for setup) or earliest (early, for hold)
-       arrival at 5 fF (scripts/twin_liberty.py); read them with
-       ``read_liberty -max`` and ``read_liberty -min``
+       arrival at 5 fF, and each clocked input's setup and hold constraints
+       moved to the block's own window (scripts/twin_liberty.py); read them
+       with ``read_liberty -max`` and ``read_liberty -min``
+   * - ``merseburg_eqt_ss_inputs.txt``, ``merseburg_eqt_tt_inputs.txt``,
+       ``merseburg_eqt_ff_inputs.txt``
+     - the latest arrival that meets setup and the earliest that meets hold at
+       every clocked input, for a rising and a falling change, in ps from the
+       launching edge at the clock pin, with the constraints' BUFx4 driving
+       cell (flow/input_requirements.tcl)
+   * - ``input.sdc``, ``model_inputs_ss/`` and its TT and FF twins
+     - intermediate: the model's constraints with every input delay taken
+       from the clock pin's edge, and the same windows read from the plain
+       model in a top level (scripts/check_input_views.py)
 
 The timing models are built from ``model.sdc``, because
 ``write_timing_model`` would otherwise add the driving cell of a clock pin to
@@ -516,8 +527,24 @@ early twin with ``read_liberty -min``. So timed, every output of both releases
 lies within 4.7 ps after the block's latest arrival and from 25.1 ps before to
 1.7 ps after its earliest (the receiver's pin adds load; the twin moves both
 edges by the later edge's shift) at SS, TT and FF. The plain models stay in the
-views as written. The input checks of the models (setup and hold at the inputs)
-were not compared with the block's own timing.
+views as written.
+
+At the inputs, the plain models' setup and hold constraints leave out the
+block's 5% derates on its clock tree and input paths, and include the
+driving cell's delay, which a top level adds once more. Read in a top level
+with the constraints' clocks, derates and BUFx4 driving cell, the plain SS
+model allows arrivals up to 25.5 ps later (setup) and 24.5 ps earlier (hold)
+than the block meets, and up to 20.8 and 18.1 ps at TT and 18.0 and 15.0 ps at
+FF; the largest amounts are at the core_clk inputs, whose clock insertion is
+the largest (run V3). The twins therefore also move every clocked input's
+setup and hold constraint to the block's own window, which ``make
+check-input-views`` reads back within 0.1 ps at every corner for both releases.
+They are exact at the BUFx4 driver only: with BUFx2 they lie within 1.8 ps of
+the block, and with a driver as strong as BUFx12f they read hold at the inputs
+up to 2.8 ps optimistic (``make input-views-drivers``, run V3). A chip whose
+drivers are stronger than BUFx4 keeps 3 ps of hold margin at the block's
+inputs, or writes the views again with its own driving cell in the
+constraints.
 
 Open items
 ----------

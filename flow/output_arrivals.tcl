@@ -5,7 +5,7 @@
 # clock of the block, the earliest and the latest arrival at the port from the clock port's
 # edge, with the output load of the constraints, so that the hand-off carries both. Outputs
 # without an output delay in func mode (scan_out) are reported too, as the model has arcs for
-# them. scripts/early_liberty.py builds the early twin of the model from this report.
+# them. scripts/twin_liberty.py builds the early and late twins of the model from this report.
 #
 # Written in a session of its own for each corner, from the same database, parasitics and
 # constraints as the Liberty model of that corner (flow/views.mk).

@@ -198,8 +198,19 @@ Function runs
      - pass; latest within 4.7 ps after the block's, earliest from 25.1 ps
        before to 1.7 ps after; the plain model fails, up to 21.9 ps early for
        setup and 317 ps late for hold (z_tap_zero.rst)
+   * - V3
+     - both releases' databases rebuilt by ``make eco-tap-zero`` on commit
+       c9daea3 (77.5 min), then ``make check-input-views``, its negative
+       target and ``make input-views-drivers``: the models' setup and hold
+       arcs at the 370 clocked inputs against the block's own windows
+     - pass; V1's and V2's figures repeated; the plain models allow up to
+       25.5 ps later (setup) and 24.5 ps earlier (hold) arrivals at SS, as
+       they leave out the block's derates; the twins, now corrected at the
+       inputs too, lie within 0.1 ps at the constraints' BUFx4 driver, within
+       1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
+       (z_tap_zero.rst)
 
-R1, Z1 to Z4, R2, M4, V1 and V2 are described in z_tap_zero.rst (sign-off excerpts in
+R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

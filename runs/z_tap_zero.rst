@@ -582,3 +582,101 @@ after the block's (release 1.0) and 317.2 ps (release 1.1, ``tap_data``), and
 latest up to 21.9 ps before it, 784 outputs and edges outside the limits. The
 late twins moved 400 (SS), 407 (TT) and 411 (FF) of the 411 outputs later, by
 up to 23.4, 18.2 and 15.2 ps (``eq_data[123]``).
+
+V3: the timing models at the inputs
+-----------------------------------
+
+The databases of both releases were rebuilt for this run from an empty build
+folder by ``make eco-tap-zero`` on commit c9daea3, whose flow, ECO stage and
+constraints are those of release 1.1 (c92c488), 8 threads and 14 in the ECO
+stages, on a machine with nothing else running: 77.5 min to release 1.1's
+final database (placement ended after 5 min, global route after 14, detailed
+route after 41, release 1.0's ECO stage after 62, release 1.1's after 77).
+Release 1.0's ECO report gives R1's figures (core_clk setup +11.2 ps, hold
++2.9 ps, 43,076 placed cells), and ``make check-views``,
+``make check-tap-zero-views`` and their negative cases on the views of both
+releases repeat V1's and V2's figures to the last digit. Checksums for later
+comparison: release 1.0 ``final.odb`` md5 8f069369ba490076ae5e1d705c9e4869,
+release 1.1 ``final.odb`` md5 e7593d35ef8af6b361835c5d4d9f38fa.
+
+``flow/input_requirements.tcl`` reads, in one OpenROAD session a corner on the
+routed database and SPEF, the window in which each clocked input may change:
+the latest arrival at the port that meets setup and the earliest that meets
+hold, for a rising and a falling change, in ps from the launching edge at the
+clock port (the port's arrival plus its worst setup slack, and minus its worst
+hold slack). Its constraints are the model's with every input delay taken from
+the clock port's edge, so that no launching clock path shares the tree with
+the capturing one. 370 inputs are clocked; ``htrans[0]`` drives nothing, and
+the resets, ``scan_en``, ``test_mode`` and ``scan_in`` have no clocked setup
+and hold check in func mode. ``scripts/check_input_views.py`` reads the same
+window from a timing model in a top level whose ports wire straight to the
+block, with the views' clocks, uncertainties, global derates and driving cell,
+in OpenSTA.
+
+Read that way, the plain models (as ``write_timing_model`` writes them) allow
+later and earlier arrivals than the block meets, at every one of the 370
+inputs and both edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - model's latest arrival after the block's
+     - model's earliest arrival before the block's
+   * - SS
+     - 3.1 to 25.5 ps (``grant_frame``)
+     - 6.1 to 24.5 ps (``dec_data[44]``)
+   * - TT
+     - 2.3 to 20.8 ps
+     - 4.4 to 18.1 ps
+   * - FF
+     - 2.0 to 18.0 ps
+     - 3.4 to 15.0 ps
+
+Both releases gave the same figures (the ECO touched no input). The amounts
+follow the clock insertion of the capturing clock (at SS, core_clk inputs 13.5
+to 25.5 ps late and 17.0 to 24.5 ps early, hclk inputs 5.7 to 11.9 and 10.0 to
+13.4, lane inputs 3.1 to 6.0 and 6.1 to 9.2), which points to the derates. A trial
+on release 1.1's database with every ``set_timing_derate`` left out of both
+sessions (``build/views/release_1_1/input_no_derate``) read the plain SS model
+within 4.2 ps of the block, both ends of each window shifted earlier by the
+same amount: the model leaves out the block's 5% derates on its clock tree and
+input paths, and its constraints include the driving cell's delay, which a top
+level adds once more.
+
+The twins now correct the inputs too (scripts/twin_liberty.py): each setup
+constraint grows by the amount by which the plain model's latest arrival lies
+after the block's, and each hold constraint by the amount by which its
+earliest lies before it, 1,480 constraints in each twin. ``make
+check-input-views`` reads the late twin under ``read_liberty -max`` and the
+early twin under ``read_liberty -min`` at SS, TT and FF: at every input and
+edge, within 0.1 ps of the block's window, for both releases. Since the twins
+are corrected from the same kind of reading, this shows that the corrections
+landed in the right tables and that a top level reading both twins gets them;
+it is not an independent measurement. Its negative case reads the plain SS
+model as both twins and fails, 1,480 of 1,480 window ends outside the limits.
+
+``make input-views-drivers`` reads both windows again at SS with the driving
+cell replaced in both sessions (release 1.1's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - driving cell
+     - twins against the block
+     - plain model against the block
+   * - BUFx4 (the constraints')
+     - within 0.1 ps
+     - up to 25.5 ps later and 24.5 ps earlier
+   * - BUFx2
+     - latest 1.7 ps earlier to 1.2 ps later, earliest 1.8 ps earlier to 0.7
+       ps later
+     - up to 24.9 ps later and 24.8 ps earlier
+   * - BUFx12f
+     - latest up to 3.4 ps earlier, earliest up to 2.8 ps earlier (342 of
+       1,480 window ends beyond the 2 ps limit)
+     - up to 23.8 ps later and 27.3 ps earlier
+
+So the twins hold within 2 ps for drivers from BUFx2 to BUFx4, and with a
+driver as strong as BUFx12f a chip reads hold at the inputs up to 2.8 ps
+optimistic.

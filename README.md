@@ -118,8 +118,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
-| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
 | `make check-views` | the late and early twins of the timing models (`VIEWS=` a views folder, release 1.0's by default) timed as a chip reads them: a receiving flop on every clocked output, in OpenSTA at SS, TT and FF, against the block's own arrivals (negative twin: the plain model read as both) |
+| `make check-input-views` | the twins' setup and hold constraints at the inputs (`VIEWS=` as above) read in a top level whose ports wire straight to the block, at SS, TT and FF, against the block's own window at every clocked input (negative twin: the plain model, which leaves out the block's derates) |
+| `make input-views-drivers` | a report, not a check: the twins' and the plain model's input windows against the block's at SS with BUFx2 and BUFx12f in place of the constraints' BUFx4 driving cell |
 | `make check-tap-zero-views` | compares the views of both releases (after the two targets above): ports and LEF identical, only `tap_data` (which must change), `tap_valid` and `eq_data` may move by more than 1 ps (negative twin: release 1.0's views against themselves) |
 | `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
 | `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
@@ -190,7 +192,12 @@ Closed:
   and up to 317 ps late for hold at SS; the views now carry late and early
   twins, which `make check-views` times within 4.7 ps of the block's latest
   and 25.1 ps of its earliest arrivals at every corner (run V2,
-  doc/integration.rst). The review of its plan is
+  doc/integration.rst). At the inputs, the plain models leave out the block's
+  derates and allow arrivals up to 25.5 ps later (setup) and 24.5 ps earlier
+  (hold) than the block meets at SS; the twins now move every input's setup
+  and hold constraint to the block's own window, which `make
+  check-input-views` reads back within 0.1 ps at every corner (run V3). The
+  review of its plan is
   EC1 to EC6 in doc/design_review.rst, all closed.
 - Release 1.1's release run R2 (runs/z_tap_zero.rst): `make signoff
   RELEASE=1` from a clean clone of c92c488 with an empty build folder and
@@ -210,11 +217,13 @@ Open:
   59 x 18 nm shape (read with KLayout), so the gap is not in the layout;
   sign-off's routing and DRC checks flagged none of the four. Why the router's
   check on the DEF does not count the wire has not been analysed.
-- The late and early twins of the timing models correct only the outputs'
-  clock-to-output; the input setup and hold checks of the models were not
-  compared with the block's own timing, and the twins move both edges of an
-  output by the later edge's shift, so hold read from the early twin is up
-  to 25 ps pessimistic at SS (run V2).
+- The twins move both edges of an output by the later edge's shift, so hold
+  read from the early twin at an output is up to 25 ps pessimistic at SS (run
+  V2). Their input windows are exact only at the constraints' BUFx4 driving
+  cell: with BUFx12f they read hold at the inputs up to 2.8 ps optimistic
+  (run V3, doc/integration.rst). `make check-input-views` corrects and checks
+  from the same kind of reading, so it shows that the corrections land, not an
+  independent measurement; the outputs' twins are checked the same way.
 - Sign-off counts the 160 renamed tap registers as removed and added, so the
   goals on cells added and removed are set from the run (doc/eco_tap_zero.rst).
 
