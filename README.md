@@ -100,8 +100,9 @@ gate (`make check-tap-zero-mutants`, with its negative case), then the reference
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit 7a32017 with an empty HOME and an empty build folder
-passed in 28.5 minutes, beside the release run's detailed route. The whole
+a clean clone of commit decbef2 with an empty HOME and an empty build folder
+passed in 16.0 minutes on an otherwise idle machine (7a32017's took 28.5
+minutes beside a release run's detailed route). The whole
 rebuild and sign-off of both releases take several hours and are run by hand:
 
     make signoff             # RELEASE=1 runs release 1.1's sign-off with --release
@@ -240,7 +241,9 @@ Open:
   same-cycle commit case rests on bisection; no run catches a slave that skips
   waiting for a stale acknowledge, and `test_mode` is not simulated; the
   bench's twelve runs took 39 s together in run B3 against the 40 s that
-  sign-off advises (28.5 s for release 1.1's bench on a loaded machine); the bench cannot build REPLAY_WIDTH 2 or 3, which only the LMS width
+  sign-off advises (28.5 s for release 1.1's bench on a loaded machine; sign-off's
+  bench check took 46 s for release 1.0 and 38 s for release 1.1 in the CI
+  rehearsal of decbef2, and passed); the bench cannot build REPLAY_WIDTH 2 or 3, which only the LMS width
   comparison covers; the synchronizer MTBF rests on an assumed time constant
   (doc/plan.rst); the ingress report's negative case tightens a limit rather
   than spoil a layout; the clock tree stage's report is 40 to 50 ps below the
