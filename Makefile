@@ -1,12 +1,19 @@
 include flow/settings.mk
 
+# Release 1.2 is built with RECOVERY = 1, from its own settings and in its own folder.
+RECOVERY ?=
+ifeq ($(RECOVERY),1)
+include flow/recovery.mk
+endif
+
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-BUILD     := build/flow
+BUILD     := $(or $(RECOVERY_BUILD),build/flow)
 REPORTS   := $(BUILD)/reports
 LOGS      := $(BUILD)/logs
 TOP       := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL := $(if $(RECOVERY_RTL_DIR),$(patsubst rtl/%,$(RECOVERY_RTL_DIR)/%,$(RTL_FILES)),$(RTL_FILES))
 FUNC_SDC  := constraints/func.sdc
 # Defined ahead of the included rules, which name it as a prerequisite.
 export SHIFT_SDC := constraints/shift.sdc
@@ -33,7 +40,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS PLACE_DENSITY TIMING_DR
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place ci cases ci-flow check-floorplan check-floorplan-negative early clean-flow signoff \
-  signoff-release-1-0 FORCE
+  signoff-release-1-0 signoff-releases-1-0-1-1 FORCE
 
 all: place
 
@@ -41,9 +48,12 @@ include tests/checks.mk
 include tests/small.mk
 include flow/views.mk
 include tests/timing.mk
+include tests/clock_means.mk
+include tests/power.mk
 include tests/scan.mk
 include tests/tap_zero.mk
 include eco/tap_zero/eco.mk
+include flow/recovery_release.mk
 
 # STAGE STAMPS
 # A stage's stamp holds the hashes of its scripts and input files and the values of the settings
@@ -61,12 +71,12 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-$(BUILD)/synth.stamp: $(RTL_FILES) flow/synth.tcl $(SYNTH_LIBS) FORCE
+$(BUILD)/synth.stamp: $(SYNTH_RTL) flow/synth.tcl $(SYNTH_LIBS) FORCE
 	$(STAMP)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
-	yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+	RTL_FILES="$(SYNTH_RTL)" yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
 	@grep -A3 "Chip area" $(REPORTS)/synth_stat.txt | head -4
 
 # FLOORPLAN
@@ -156,12 +166,14 @@ ci-flow: place check-floorplan check-floorplan-negative early
 
 # Sign-off's function checks first, release 1.1's bench on its patched RTL, its expected
 # failure on release 1.0's RTL and the mutants of the tap port gate with their negative case,
+# release 1.2's configuration on the same patched RTL,
 # then the project's own checks, then the flow through placement with the early sign-off run.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) eco-tap-zero-rtl
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci-tap-zero -j $(THREADS)
 	$(MAKE) check-tap-zero-negative check-tap-zero-mutants check-tap-zero-mutants-negative
+	signoff run $(RECOVERY_SIGNOFF) --only lock,design,bench --out build/signoff/ci-recovery -j $(THREADS)
 	python3 model/test_model.py
 	$(MAKE) check-lms-widths check-lms-widths-negative check-four-state check-four-state-negative
 	$(MAKE) ci-flow
@@ -182,18 +194,23 @@ export CORE_TREE_NDR_NETS CONTROL_TREE_PORTS CONTROL_TREE_LEAF CONTROL_TREE_ROOT
 
 cts: $(BUILD)/4_2_shift.odb
 
-$(BUILD)/4_1_tree.stamp: $(BUILD)/3_place.odb flow/clock_tree.py FORCE
+# TREE_STEPS, CTS_STEPS and ECO_STEPS are release 1.2's steps after a stage's own script, and
+# their scripts join the stage's stamp. Release 1.0 has none.
+$(BUILD)/4_1_tree.stamp: $(BUILD)/3_place.odb flow/clock_tree.py $(TREE_STEP_SCRIPTS) FORCE
 	$(STAMP)
 
 $(BUILD)/4_1_tree.odb: $(BUILD)/4_1_tree.stamp
 	$(PYTHON_ODB) flow/clock_tree.py $(BUILD)/3_place.odb $@ 2>&1 | grep -v 'memory leak' | tee $(LOGS)/4_1_tree.log
+	$(TREE_STEPS)
 
-$(BUILD)/4_cts.stamp: $(BUILD)/4_1_tree.odb flow/cts.tcl flow/clock_report.tcl flow/slack_report.tcl flow/open_corners.tcl $(FUNC_SDC) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/4_1_tree.odb flow/cts.tcl flow/clock_report.tcl flow/slack_report.tcl flow/open_corners.tcl $(FUNC_SDC) \
+  $(CTS_STEP_SCRIPTS) FORCE
 	$(STAMP)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 	flow/check_log.sh $(LOGS)/4_cts.log
+	$(CTS_STEPS)
 
 $(BUILD)/4_2_shift.stamp: $(BUILD)/4_cts.odb flow/shift_repair.tcl flow/slack_report.tcl flow/open_corners.tcl $(SHIFT_SDC) FORCE
 	$(STAMP)
@@ -226,7 +243,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 # The ECO stage mends the last misses of both modes on the routed database.
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco_prepare.tcl flow/eco.tcl $(STAGE_TCL) $(SHIFT_SDC) FORCE
+$(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco_prepare.tcl flow/eco.tcl $(STAGE_TCL) $(SHIFT_SDC) \
+  $(ECO_STEP_SCRIPTS) FORCE
 	$(STAMP)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
@@ -234,6 +252,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
 	flow/check_log.sh $(LOGS)/5_3_1_prepare.log
 	$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 	flow/check_log.sh $(LOGS)/5_3_eco.log
+	$(ECO_STEPS)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 final: $(BUILD)/final.odb
@@ -286,12 +305,12 @@ signoff-release-1-0: $(BUILD)/final.gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "release 1.0: every own check passed; sign-off: $$(grep '^SIGNOFF' $(SIGNOFF_OUT).log | tail -1)"
 
-# Both releases. Release 1.1's synthesis runs beside release 1.0's flow, and release 1.0's
-# sign-off beside the ECO stage, after which release 1.1 is signed off. RELEASE = 1 runs release
-# 1.1's sign-off with --release. The target fails if either release fails.
+# Releases 1.0 and 1.1. Release 1.1's synthesis runs beside release 1.0's flow, and release
+# 1.0's sign-off beside the ECO stage, after which release 1.1 is signed off. RELEASE = 1 runs
+# release 1.1's sign-off with --release. The target fails if either release fails.
 SIGNOFF_LOGS := build/signoff
 
-signoff:
+signoff-releases-1-0-1-1:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-tap-zero-synth $(ECO_DIR)/cones.json > $(SIGNOFF_LOGS)/release_1_1_synthesis.log 2>&1 & \
@@ -307,4 +326,11 @@ signoff:
 	wait $$release_1_0 || failed="$$failed release-1.0"; \
 	cat $(SIGNOFF_LOGS)/release_1_0.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: releases 1.0 and 1.1 signed off, every own check passed"
+	echo "make signoff-releases-1-0-1-1: releases 1.0 and 1.1 signed off, every own check passed"
+
+# Release 1.2, the current release: the patched RTL and release 1.0's floorplan stages, the flow
+# of release 1.2 to GDS, then its sign-off beside every own check. RELEASE = 1 adds --release.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory recovery
+	$(MAKE) --no-print-directory signoff-release-1-2

@@ -101,7 +101,7 @@ start = "$flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 except = ["tap_data*"]
-reason = "The 160 tap registers take their names in the patched synthesis (tap_data_held), in the same places, with the same masters, clock and nets. The RTL comparison matches registers by name, and with the release 1.0 names it paired other registers wrongly (run Z1)."
+reason = "The 160 tap registers take their names in the patched synthesis (tap_data_held), in the same places, with the same masters, clock and nets. The RTL comparison matches registers by name, and with the release 1.0 names it paired other registers wrongly (run Z1). Release 1.0 named these registers tap_data[i], as the 160 tap_data ports are named, so the pattern also exempts those ports from the ports, pins and pin_order items. The ports, pins and order of tap_data are shown unchanged by the LEF comparison of the two releases' views (make check-tap-zero-views)."
 
 # The goals are derived in doc/eco_tap_zero.rst (Goals). Sign-off counts each renamed register
 # as removed and added, so 160 of the added cells and all the removed ones are the renamed tap

@@ -1,0 +1,63 @@
+# RELEASE 1.2: POWER AND AREA RECOVERY
+# Release 1.1's patched RTL placed and routed again with release 1.0's floorplan, pins and
+# stages, in a folder of its own. Read by the Makefile when RECOVERY = 1, after the settings of
+# release 1.0, so that a setting set here wins (doc/recovery.rst derives each value).
+RECOVERY_BUILD   := build/recovery
+RECOVERY_RTL_DIR := build/eco_tap_zero/rtl
+
+# CLOCK TREE STAGE
+# The listed memories hang one tree level higher, leaves with few registers take a smaller
+# buffer and leaves with a register file a larger one, and the chains are restitched by clock
+# leaf before any timing repair.
+MEMORY_CLOCK_EARLY          := *u_sram.u_macro
+CORE_TREE_LEAF_SMALL        := BUFx6f_ASAP7_75t_L
+CORE_TREE_LEAF_SMALL_SINKS  := 18
+CORE_TREE_LEAF_MEMORY       := BUFx16f_ASAP7_75t_L
+export MEMORY_CLOCK_EARLY CORE_TREE_LEAF_SMALL CORE_TREE_LEAF_SMALL_SINKS CORE_TREE_LEAF_MEMORY
+
+TREE_STEP_SCRIPTS := flow/memory_clocks.py flow/leaf_sizing.py flow/scan_restitch.py
+define TREE_STEPS
+cp $@ $(BUILD)/4_1_0_tree.odb
+$(PYTHON_ODB) flow/memory_clocks.py $(BUILD)/4_1_0_tree.odb $(BUILD)/4_1_1_memory.odb 2>&1 | tee $(LOGS)/4_1_1_memory.log
+$(PYTHON_ODB) flow/leaf_sizing.py $(BUILD)/4_1_1_memory.odb $(BUILD)/4_1_2_leaves.odb 2>&1 | tee $(LOGS)/4_1_2_leaves.log
+$(PYTHON_ODB) flow/scan_restitch.py $(BUILD)/4_1_2_leaves.odb $@ 2>&1 | tee $(LOGS)/4_1_3_restitch.log
+endef
+
+# CLOCK MEANS
+# Each clock's mean arrival at its registers is brought to release 1.0's at the same stage and
+# with the same estimates, by the sizes of the first and last levels of its tree. Release 1.1
+# kept release 1.0's tree, and the chip is balanced to its means.
+CLOCK_MATCH_REFERENCE := flow/clock_match_release_1_0.txt
+CLOCK_MATCH_SIZES     := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CLOCK_MATCH_TOLERANCE_PS := 1
+export CLOCK_MATCH_REFERENCE CLOCK_MATCH_SIZES CLOCK_MATCH_TOLERANCE_PS
+
+# DOWNSIZING AFTER THE TREE
+# Cells on paths with setup slack above the guard at the slow corner take narrower sizes, and
+# functional hold is repaired again.
+DOWNSIZE_PATH_PERCENT   := 100
+DOWNSIZE_SETUP_GUARD_PS := 20
+DOWNSIZE_DONT_USE       := *x1p*_ASAP7* SDF* ICG* DFFHQx4* HB*
+export DOWNSIZE_PATH_PERCENT DOWNSIZE_SETUP_GUARD_PS DOWNSIZE_DONT_USE
+
+CTS_STEP_SCRIPTS := flow/clock_match.tcl $(CLOCK_MATCH_REFERENCE) flow/downsize.tcl
+define CTS_STEPS
+mv $@ $(BUILD)/4_cts_repaired.odb
+CLOCK_MATCH_MODE=match $(OPENROAD) -log $(LOGS)/4_3_match.log flow/clock_match.tcl
+flow/check_log.sh $(LOGS)/4_3_match.log
+$(OPENROAD) -log $(LOGS)/4_4_downsize.log flow/downsize.tcl
+flow/check_log.sh $(LOGS)/4_4_downsize.log
+endef
+
+# VT RECOVERY AFTER THE ECO STAGE
+# LVT logic cells go to RVT where setup at the slow corner keeps the guard. Footprints match,
+# so no wire changes.
+RECOVER_SETUP_GUARD_PS := 15
+export RECOVER_SETUP_GUARD_PS
+
+ECO_STEP_SCRIPTS := flow/vt_recover.tcl
+define ECO_STEPS
+mv $@ $(BUILD)/5_3_1_eco.odb
+$(OPENROAD) -log $(LOGS)/5_3_2_vt.log flow/vt_recover.tcl
+flow/check_log.sh $(LOGS)/5_3_2_vt.log
+endef
