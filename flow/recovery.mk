@@ -51,9 +51,11 @@ endef
 
 # VT RECOVERY AFTER THE ECO STAGE
 # LVT logic cells go to RVT where setup at the slow corner keeps the guard. Footprints match,
-# so no wire changes.
+# so no wire changes. An RVT cell is at most 1.31 times as slow as its LVT twin at SS, so a
+# core_clk path with 275 ps of slack keeps 15 ps with every cell swapped (doc/recovery.rst).
 RECOVER_SETUP_GUARD_PS := 15
-export RECOVER_SETUP_GUARD_PS
+RECOVER_SWAP_SLACK_PS  := 275
+export RECOVER_SETUP_GUARD_PS RECOVER_SWAP_SLACK_PS
 
 ECO_STEP_SCRIPTS := flow/vt_recover.tcl
 define ECO_STEPS

@@ -88,3 +88,32 @@ signoff-release-1-2: $(RECOVERY_DIR)/final.gds $(ECO_DESIGN) $(BUILD)/2_3_pins.o
 	  POWER_SIGNOFF=$(RECOVERY_SIGNOFF_OUT) || failed="$$failed power-breakdown-negative"; \
 	if [ -n "$$failed" ]; then echo "release 1.2: failed:$$failed" >&2; exit 1; fi; \
 	echo "release 1.2: every own check passed; sign-off: $$(grep '^SIGNOFF' $(RECOVERY_SIGNOFF_OUT).log | tail -1)"
+
+# HAND-OFF VIEWS
+# make views writes the views of release 1.2, the current release. Against release 1.1's, the
+# netlist ports and the LEF must be identical, and every timing table that moves by more than
+# 1 ps is listed, since a new place and route moves them all a little (doc/integration.rst).
+# The negative case moves one tap_data pin of release 1.2's LEF by a track, which must fail.
+.PHONY: views check-recovery-views check-recovery-views-negative
+
+views:
+	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_2 VIEWS_DB=$(RECOVERY_DIR)/final.odb \
+	  VIEWS_SPEF=$(RECOVERY_DIR)/final.spef VIEWS_GDS=$(RECOVERY_DIR)/final.gds
+
+RECOVERY_VIEWS_COMPARE := python3 scripts/compare_views.py --top $(TOP) --allow-changed '*' --tolerance-ps 1.0 --load-ff 5
+
+check-recovery-views:
+	$(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 build/views/release_1_2 --report build/views/release_1_2_against_1_1.txt
+
+check-recovery-views-negative:
+	rm -rf build/views/release_1_2_spoiled
+	cp -a build/views/release_1_2 build/views/release_1_2_spoiled
+	python3 -c "import re, sys; path = sys.argv[1]; text = open(path).read(); \
+	  start = text.index('PIN tap_data[0]'); end = text.index(' RECT ', start) + 1; \
+	  line_end = text.index(';', end); numbers = text[end + 4:line_end].split(); \
+	  moved = [f'{float(value) + 0.144:.3f}' if i % 2 == 0 else value for i, value in enumerate(numbers)]; \
+	  open(path, 'w').write(text[:end + 4] + ' ' + ' '.join(moved) + ' ' + text[line_end:])" \
+	  build/views/release_1_2_spoiled/$(TOP).lef
+	! $(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 build/views/release_1_2_spoiled > build/views/recovery_negative.txt
+	grep '^FAIL' build/views/recovery_negative.txt | sed 's/^/negative case, failure intended: /'
+	grep -q '^FAIL LEF pin shapes .*tap_data\[0\]' build/views/recovery_negative.txt

@@ -37,6 +37,14 @@ class ViewError(Exception):
 
 
 # LIBERTY
+class AllGroups:
+    def __contains__(self, group):
+        return True
+
+    def __and__(self, other):
+        return set()
+
+
 def liberty_groups(text, path):
     """Yields (depth, header, body_start, body_end) for every group, by brace matching."""
     stack = []
@@ -229,6 +237,9 @@ def group_of(pin):
 
 
 def compare(old_dir, new_dir, top, expected, allowed, tolerance, load):
+    # A release placed and routed again may move every arc, which is then listed, not failed.
+    if "*" in allowed:
+        allowed = AllGroups()
     lines = []
     problems = []
 

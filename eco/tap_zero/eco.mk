@@ -208,9 +208,9 @@ signoff-release-1-1: $(ECO_DIR)/final.gds $(ECO_DESIGN)
 	echo "release 1.1: every own check passed; sign-off: $$(grep '^SIGNOFF' $(TAP_ZERO_SIGNOFF_OUT).log | tail -1)"
 
 # HAND-OFF VIEWS
-.PHONY: views views-release-1-0
+.PHONY: views-release-1-1 views-release-1-0
 
-views:
+views-release-1-1:
 	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_1 VIEWS_DB=$(ECO_DIR)/final.odb \
 	  VIEWS_SPEF=$(ECO_DIR)/final.spef VIEWS_GDS=$(ECO_DIR)/final.gds
 
@@ -223,7 +223,7 @@ views-release-1-0:
 # within 1 ps, except at tap_data, which must change (the AND and the tap_valid tree), and at
 # tap_valid and eq_data, which may: the ECO reroutes the net into tap_valid's port buffer,
 # which in release 1.0 ran beside the net into eq_data[151]'s port buffer and coupled 12 fF
-# into it. Both releases' views must have been written (make views views-release-1-0).
+# into it. Both releases' views must have been written (make views-release-1-1 views-release-1-0).
 # The negative case compares release 1.0's views with themselves, where tap_data can't change.
 VIEWS_COMPARE := python3 scripts/compare_views.py --top $(TOP) --expect-changed tap_data \
   --allow-changed tap_valid eq_data --tolerance-ps 1.0 --load-ff 5
