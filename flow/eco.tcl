@@ -7,7 +7,7 @@ foreach name {SLOW_LIBS FAST_LIBS} {
   }]
 }
 set ::clock_tree_built 1
-set input 5_2_route
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 source $::env(FLOW_DIR)/open_corners.tcl
 source $::env(FLOW_DIR)/slack_report.tcl
 set block [ord::get_db_block]
