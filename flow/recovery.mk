@@ -57,19 +57,23 @@ RECOVER_SETUP_GUARD_PS := 15
 RECOVER_SWAP_SLACK_PS  := 275
 export RECOVER_SETUP_GUARD_PS RECOVER_SWAP_SLACK_PS
 
-# CLOCK MEANS ON THE ROUTED DATABASE
+# CLOCK MEANS AND DOWNSIZING ON THE ROUTED DATABASE
 # Before the ECO stage, each clock's mean is brought to release 1.1's final one at the routed
-# parasitics by the same two tree levels, and the ECO stage starts from that database.
-ECO_INPUT := 5_2_1_matched
+# parasitics by the same two tree levels, and logic is downsized again at those parasitics with
+# the guard of the tree stage. The ECO stage starts from that database and routes it again.
+ECO_INPUT := 5_2_2_downsized
 CLOCK_MATCH_ROUTED_TOLERANCE_PS := 0.5
 export ECO_INPUT CLOCK_MATCH_ROUTED_TOLERANCE_PS
 
 define ECO_PRE_STEPS
 $(OPENROAD) -log $(LOGS)/5_2_1_match.log flow/clock_match_routed.tcl
 flow/check_log.sh $(LOGS)/5_2_1_match.log
+$(OPENROAD) -log $(LOGS)/5_2_2_downsize.log flow/downsize_routed.tcl
+flow/check_log.sh $(LOGS)/5_2_2_downsize.log
 endef
 
-ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/vt_recover.tcl
+ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/downsize_routed.tcl \
+  flow/vt_recover.tcl
 define ECO_STEPS
 mv $@ $(BUILD)/5_3_1_eco.odb
 $(OPENROAD) -log $(LOGS)/5_3_2_vt.log flow/vt_recover.tcl
