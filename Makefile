@@ -195,8 +195,8 @@ export CORE_TREE_NDR_NETS CONTROL_TREE_PORTS CONTROL_TREE_LEAF CONTROL_TREE_ROOT
 cts: $(BUILD)/4_2_shift.odb
 
 # TREE_STEPS, CTS_STEPS and ECO_STEPS are release 1.2's steps after a stage's own script, and
-# ECO_PRE_STEPS before the ECO stage's. Their scripts join the stage's stamp. Release 1.0 has
-# none.
+# ECO_PRE_STEPS between the ECO stage's preparation, which extracts the routed parasitics, and
+# its repairs. Their scripts join the stage's stamp. Release 1.0 has none.
 $(BUILD)/4_1_tree.stamp: $(BUILD)/3_place.odb flow/clock_tree.py $(TREE_STEP_SCRIPTS) FORCE
 	$(STAMP)
 
@@ -249,9 +249,9 @@ $(BUILD)/5_3_eco.stamp: $(BUILD)/5_2_route.odb flow/eco_prepare.tcl flow/eco.tcl
 	$(STAMP)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.stamp
-	$(ECO_PRE_STEPS)
 	$(OPENROAD) -log $(LOGS)/5_3_1_prepare.log flow/eco_prepare.tcl
 	flow/check_log.sh $(LOGS)/5_3_1_prepare.log
+	$(ECO_PRE_STEPS)
 	$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 	flow/check_log.sh $(LOGS)/5_3_eco.log
 	$(ECO_STEPS)
