@@ -64,7 +64,7 @@ proc worst_slacks {} {
 }
 
 # ROUTED TIMING
-set spef $::env(BUILD_DIR)/5_2_route.spef
+set spef $::env(BUILD_DIR)/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_2_route.spef"}]
 open_mode $shift_sdc $spef
 dict set before shift [worst_slacks]
 open_mode $func_sdc $spef

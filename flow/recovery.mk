@@ -72,9 +72,19 @@ $(OPENROAD) -log $(LOGS)/5_2_2_downsize.log flow/downsize_routed.tcl
 flow/check_log.sh $(LOGS)/5_2_2_downsize.log
 endef
 
+# The first repair reads the parasitics of the route before the tree sizes and downsizing
+# changed, and run A2 ended it at -21.1 ps of setup at SS once everything was routed again. A
+# second repair from the extraction of the first one's full route, which release 1.0's ECO
+# stage read, follows, and the Vt recovery takes its database.
 ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/downsize_routed.tcl \
   flow/vt_recover.tcl
 define ECO_STEPS
+mv $@ $(BUILD)/5_3_0_eco.odb
+mv $(BUILD)/5_3_eco.spef $(BUILD)/5_3_0_eco.spef
+cp $(BUILD)/reports/eco_slack.txt $(BUILD)/reports/eco_slack_first.txt
+ECO_INPUT=5_3_0_eco ECO_SPEF=5_3_0_eco.spef $(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) \
+  -log $(LOGS)/5_3_eco_second.log flow/eco.tcl
+flow/check_log.sh $(LOGS)/5_3_eco_second.log
 mv $@ $(BUILD)/5_3_1_eco.odb
 $(OPENROAD) -log $(LOGS)/5_3_2_vt.log flow/vt_recover.tcl
 flow/check_log.sh $(LOGS)/5_3_2_vt.log
