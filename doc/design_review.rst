@@ -427,3 +427,95 @@ table of runs/ (R for the clean rebuild of release 1.0, Z for the ECO runs).
        with the overlaps, the ECO stage (28.6 min) beside release 1.0's
        sign-off (29.2 min), and passed both releases
        (runs/z_tap_zero.rst)
+
+Review of the release 1.2 recovery plan
+---------------------------------------
+
+Release 1.2 recovers power and area from release 1.1 with the same function,
+outline and pins (Release 1.2: power and area recovery). The faults below were
+found in the plan before its first run. Runs are named as in runs/r12_recovery.rst
+(D for the breakdown, T for trials, A for flow runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - PR1
+     - Footprint-keeping moves on the routed database save no area, since
+       ASAP7 drive strengths differ in width and every Vt of a cell has the
+       same area; all hold buffers together are about 245 um2 of the 319 um2
+       needed.
+     - serious
+     - Logic is downsized after the tree, before any route, and the area
+       budget names each step.
+     - the breakdown before and after, the goal on cell_area_um2
+     - open: A2 4.1% lower (6,120.6 um2), 5% needed
+   * - PR2
+     - The power levers were not sized against the records, and Vt swaps give
+       nothing at TT, where sign-off measures power.
+     - serious
+     - A budget in mW by lever from switched capacitance and activity before
+       the first run; Vt swaps counted against SS leakage only.
+     - the breakdown (run D1), the goal on power_mw
+     - open: the budget reached 1.70 of the 2.46 mW needed, A2 saved 1.40
+   * - PR3
+     - A guard of setup at SS and hold at FF misses shift-mode hold, worst at
+       SS, and the clock limits.
+     - serious
+     - Clock network cells and registers are left out of Vt recovery; hold
+       and removal are compared at SS and FF in both modes with the ECO
+       stage's library copies; clock reports after every stage that touches
+       the tree.
+     - sign-off slack in both modes, make check-clocks
+     - partly: Vt recovery kept every endpoint at its guard and hold in both
+       modes (L1, A2); A2's setup miss comes from the downsizing
+   * - PR4
+     - Release 1.1's final database as the frozen start costs a 77-minute ECO
+       build in every release 1.2 sign-off.
+     - moderate
+     - The start is release 1.0's pin-placed floorplan (2_3_pins.odb), which
+       the floorplan stages build in minutes.
+     - frozen check of signoff/merseburg_eqt_recovery.toml
+     - frozen passes (A2); stage times of a release run open
+   * - PR5
+     - A configuration name other than the locked limits' was thought to fail
+       the lock check.
+     - none
+     - Not a fault; the name is signoff/merseburg_eqt_recovery.toml.
+     - ``signoff run --only lock`` of that configuration
+     - passes
+   * - PR6
+     - Earlier memory clocks and smaller tree drivers share 11.4 ps of skew
+       head-room at SS, and a memory moved by a full level can take the skew
+       past 80 ps.
+     - serious
+     - One clock budget per corner with the memory pins in the skew; the
+       register files stay on their leaves, only leaves with at most 18
+       registers are made smaller.
+     - make check-clocks after every stage that touches the tree
+     - skew 74.2 ps at SS on A2, passes; hclk clock-pin slew open
+   * - PR7
+     - Sizing the tree moves each clock's mean arrival, so a chip balanced to
+       release 1.1's means sees every output later and inputs built to a 0 ns
+       minimum delay fail hold.
+     - serious
+     - Each clock's mean within 2 ps of release 1.1's at SS, TT and FF; the
+       tree stage matches the means to release 1.0's tree stage.
+     - ``make check-clock-means`` with its negative case
+     - passes on A2, within 1.5 ps at every corner, after the match at the
+       routed parasitics (the tree-stage estimates alone missed core_clk by
+       3 ps, run A1)
+   * - PR8
+     - A target left in pending after three attempts cannot pass a
+       ``--release`` run.
+     - moderate
+     - The release run is then ``make signoff`` without ``--release``, which
+       must end SIGNOFF OPEN with only that row open.
+     - the release run's record
+     - open

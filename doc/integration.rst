@@ -626,3 +626,16 @@ supply straps are release 1.0's (sign-off's frozen check of run Z4).
   receiver's hold margin must cover.
 - The netlist has 169 more cells (43,245 placed), and the 160 tap registers
   carry the names of the patched synthesis, ``tap_data_held[i]``.
+
+Release 1.2
+-----------
+
+Release 1.2 is not released. Its run A2 (runs/r12_recovery.rst) has release
+1.1's ports, pin shapes and order, die and core (sign-off's frozen check), and
+each clock's mean arrival at the registers within 1.5 ps of the insertion table
+above at SS, TT and FF (``make check-clock-means``). Every timing table of its
+views moves by more than 1 ps against release 1.1's, since the block is placed
+and routed again (``make check-recovery-views``, which lists them in
+build/views/release_1_2_against_1_1.txt); the largest moves at SS are the
+clock-to-output of ``hrdata`` (+248 ps), ``eq_data`` (+153 ps) and ``tap_data``
+(-168 ps). A chip must take release 1.2's own views when it is released.

@@ -141,6 +141,24 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 43,245 placed, 6,385 um2
+   * - A1 (release 1.2)
+     - flow of f07b1f7 without the tree-mean match, from release 1.1's patched synthesis
+     - detailed route; stopped before the ECO stage
+     - not read (ECO stage not run); core_clk 258.5 to 335.6 ps, skew 77.2 ps at global route
+     - not read
+     - not read
+     - 0
+     - 0 router violations
+     - 6,131 um2 before any ECO repair (own count)
+   * - A2 (release 1.2)
+     - flow of 892b475 with the second ECO repair of 2ba2f68
+     - GDS, ``make signoff-release-1-2``, SIGNOFF FAIL (drc, slack, clocks, goals, record), every own check
+     - -11.3 / -23.4 at SS (sign-off)
+     - lane and hclk paths all positive; hclk clock-pin slew 73.0 ps at TT
+     - +4.9 (func FF); shift hold and removal pass
+     - 0
+     - 0 router violations, 2 V1.S.2 markers
+     - 42,169 placed, 6,121 um2
 
 Function runs
 -------------
@@ -210,7 +228,9 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in
+D1, T1 to T6, L1, A1 and A2 are described in r12_recovery.rst (sign-off
+excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
+r12_a2_clock_tree.png show A2). R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

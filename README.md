@@ -13,8 +13,16 @@ Release 1.1 gates the tap set port: `tap_data` reads zero in every core cycle
 in which `tap_valid` is low. It is release 1.0 with a functional ECO on release
 1.0's routed final database (eco/tap_zero, doc/eco_tap_zero.rst), which adds
 160 AND gates and a nine-buffer tree on `tap_valid` at the east edge and moves
-no start cell. Release 1.0 stays buildable and is rebuilt and signed off by the
-same `make signoff`.
+no start cell. Release 1.0 stays buildable, and `make signoff-releases-1-0-1-1`
+rebuilds and signs off both.
+
+Release 1.2, which is not released, recovers power and area from release 1.1
+with the same function, pins and outline (doc/recovery.rst, runs/r12_recovery.rst):
+release 1.1's patched RTL placed and routed again with the scan chains restitched
+by clock leaf, the memory clocks one tree level up, small leaves at a smaller
+buffer, logic downsized before the route and again before the ECO stage, Vt
+recovery after it, and each clock's mean arrival held to release 1.1's. `make
+signoff` now rebuilds and signs off release 1.2.
 
 ![routed layout](runs/z_tap_zero_final.png)
 
@@ -94,23 +102,29 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/merseburg_eqt.toml --only lock,design,bench,mutants,coverage`,
 then `make eco-tap-zero-rtl`, `signoff run signoff/merseburg_eqt_tap_zero.toml
---only lock,design,bench` on the patched RTL, the expected failure of
+--only lock,design,bench` on the patched RTL and the same for release 1.2's
+`signoff/merseburg_eqt_recovery.toml`, the expected failure of
 release 1.1's bench on release 1.0's RTL and the nine mutants of the tap port
 gate (`make check-tap-zero-mutants`, with its negative case), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit decbef2 with an empty HOME and an empty build folder
-passed in 16.0 minutes on an otherwise idle machine (7a32017's took 28.5
-minutes beside a release run's detailed route). The whole
-rebuild and sign-off of both releases take several hours and are run by hand:
+a clean clone of commit 892b475 with an empty HOME and an empty build folder
+passed in 20.9 minutes beside a release 1.2 flow run (decbef2's took 16.0
+minutes on an otherwise idle machine). The rebuilds and sign-off runs take
+hours and are run by hand:
 
-    make signoff             # RELEASE=1 runs release 1.1's sign-off with --release
+    make signoff                     # release 1.2; RELEASE=1 adds --release
+    make signoff-releases-1-0-1-1    # releases 1.0 and 1.1; RELEASE=1 runs 1.1's with --release
 
-It rebuilds release 1.0 to GDS (its ECO stage included) with release 1.1's
-synthesis beside it, then signs off release 1.0 beside release 1.1's ECO stage,
-then signs off release 1.1, each sign-off run beside every own check of that
-release with its negative case, and fails if any of them fails. Each stage keeps a stamp of the content of its
+`make signoff` builds release 1.0's synthesis and floorplan stages (the frozen
+start of release 1.2) and release 1.1's patched RTL, then release 1.2 to GDS in
+`build/recovery/`, then signs it off beside every own check of release 1.2 with
+its negative case, then breaks its power down against sign-off's figure, and
+fails if any of them fails. `make signoff-releases-1-0-1-1` rebuilds release
+1.0 to GDS (its ECO stage included) with release 1.1's synthesis beside it,
+then signs off release 1.0 beside release 1.1's ECO stage, then signs off
+release 1.1, in the same way. Each stage keeps a stamp of the content of its
 scripts, settings and input databases, and reruns only when that changes, so a
 build folder restored beside a fresh checkout is reused.
 
@@ -119,11 +133,17 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
-| `make views` | release 1.1's hand-off views in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make recovery` | release 1.2's flow to GDS in `build/recovery/`, with the settings and steps of `flow/recovery.mk` |
+| `make signoff-release-1-2` | release 1.2's sign-off beside its own checks, then its power breakdown |
+| `make check-clock-means` | each clock's mean arrival at the registers against release 1.1's at SS, TT and FF, within 2 ps (negative twin: release 1.1 with a weak core_clk root buffer) |
+| `make power-breakdown` | power by group, leakage at TT and SS, scan connections and clock gate enables of a final database, from a sign-off power run's activity, checked against its power_mw within 0.2% (negative twin: the workload scaled by 1%); `make release-1-1-breakdown` runs it on release 1.1 |
+| `make clock-match-reference` | writes the tree-stage clock means of release 1.0 that release 1.2's tree stage matches (`flow/clock_match_release_1_0.txt`) |
+| `make check-recovery-views` | release 1.2's views against release 1.1's: ports and LEF identical, every timing table that moves by more than 1 ps listed (negative twin: one LEF pin moved) |
+| `make views` | release 1.2's hand-off views in `build/views/release_1_2/`; `make views-release-1-1` writes release 1.1's in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
 | `make check-views` | the late and early twins of the timing models (`VIEWS=` a views folder, release 1.0's by default) timed as a chip reads them: a receiving flop on every clocked output, in OpenSTA at SS, TT and FF, against the block's own arrivals (negative twin: the plain model read as both) |
 | `make check-input-views` | the twins' setup and hold constraints at the inputs (`VIEWS=` as above) read in a top level whose ports wire straight to the block, at SS, TT and FF, against the block's own window at every clocked input (negative twin: the plain model, which leaves out the block's derates) |
 | `make input-views-drivers` | a report, not a check: the twins' and the plain model's input windows against the block's at SS with BUFx2 and BUFx12f in place of the constraints' BUFx4 driving cell |
-| `make check-tap-zero-views` | compares the views of both releases (after the two targets above): ports and LEF identical, only `tap_data` (which must change), `tap_valid` and `eq_data` may move by more than 1 ps (negative twin: release 1.0's views against themselves) |
+| `make check-tap-zero-views` | compares the views of releases 1.0 and 1.1 (after `make views-release-1-1 views-release-1-0`): ports and LEF identical, only `tap_data` (which must change), `tap_valid` and `eq_data` may move by more than 1 ps (negative twin: release 1.0's views against themselves) |
 | `make eco-tap-zero-rtl`, `make eco-tap-zero-synth`, `make eco-tap-zero` | release 1.1: the patched RTL copy and its design file, its synthesis, and the ECO's final database and GDS from release 1.0's, all under `build/eco_tap_zero/` |
 | `make signoff-release-1-0`, `make signoff-release-1-1` | one release's sign-off beside its own checks |
 | `make check-tap-zero-negative` | release 1.1's bench on release 1.0's RTL, which must fail on `tap_data` |
@@ -156,8 +176,8 @@ committed files.
 | `tests/` | generated cases and the make rules of the own checks |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | the flow stages from synthesis to GDS, the hand-off views, and the own checks |
-| `signoff/` | sign-off configurations of releases 1.0 and 1.1, the locked limits and the pending list |
-| `doc/` | plan, interface specification, design review, integration notes, the ECO notes of release 1.1 |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits and the pending list |
+| `doc/` | plan, interface specification, design review, integration notes, the ECO notes of release 1.1, the recovery notes of release 1.2 |
 | `runs/` | the run table, run records, layout picture and report excerpts |
 
 ## Status
@@ -185,7 +205,7 @@ Closed:
   with frozen, equiv, rtl and goals, beside every own check of release 1.1 with
   its negative case. Sign-off's mutant draw does not reach the new gate, so
   nine own mutants of it are built and run in CI; all nine were killed (run
-  M4). `make views` wrote its views, and `make check-tap-zero-views` compared
+  M4). `make views` (now `make views-release-1-1`) wrote its views, and `make check-tap-zero-views` compared
   them with release 1.0's (run V1): the `tap_data` models now carry the
   `tap_valid` path (up to +285 ps clock-to-output at SS), and `eq_data[151]`
   is 19 ps faster, since the ECO rerouted a net that coupled into it. The
@@ -205,7 +225,44 @@ Closed:
   HOME gave SIGNOFF PASS for release 1.0 and, under `--release`, for release
   1.1, with every own check, in 2 h 59 min on 15 cores.
 
+- Release 1.2 tools and flow (not released): the power breakdown by group
+  with its check against sign-off's power_mw (run D1: 89.567 against 89.662
+  mW for release 1.1, 0.11% apart, all of it from sign-off's own copy of the
+  memory Liberty), the clock mean check against release 1.1 with its negative
+  case, `signoff/merseburg_eqt_recovery.toml` (frozen ports, pins, pin order
+  and outline against release 1.0's pin-placed floorplan; goals on power and
+  cell area), and the flow in `build/recovery/` (flow/recovery.mk). Its steps
+  were each tried before the first run (runs/r12_recovery.rst, T1 to T6, L1):
+  the scan restitch by clock leaf took the SI wiring from 26,325 to 18,362 um
+  and the scan-input hold buffers from 774 to 25; the memory clocks one level
+  up and the restitch took release 1.0's 3,024 hold buffers before the ECO
+  stage to 1,899 on run A2; the Vt recovery swapped 7,062 cells with every
+  endpoint kept at its guard.
+
 Open:
+
+- Release 1.2 is not signed off, and its release run has not been made. Run
+  A2 of commit 2ba2f68's flow (runs/r12_recovery.rst, pictures
+  runs/r12_a2_final.png and runs/r12_a2_clock_tree.png) gave SIGNOFF FAIL with
+  25 checks passed and every own check passing with its negative case. Against
+  release 1.1: 1,946 hold buffers (42% fewer, target met), standard-cell power
+  23.220 mW (5.7% lower, 10% needed), cell area 6,120.6 um2 (4.1% lower, 5%
+  needed), every clock's mean within 1.5 ps of release 1.1's, same ports,
+  pins and outline. Open, each in signoff/pending with its figure: setup -11.3
+  ps at SS (the downsized weak drivers move by 10 to 20 ps each time the ECO
+  stage routes every net again), hclk's clock-pin slew 73 ps at TT (the routed
+  match chose a BUFx6f root with no slew bound), two V1.S.2 DRC markers not
+  analysed, the power and area goals, and the record. The budget in
+  doc/recovery.rst reached 1.70 of the 2.46 mW before the first run, since the
+  clock network, half the standard-cell power, is bound by the 2 ps limit on
+  the mean arrival and the 80 ps skew limit. A2's timing views differ from
+  release 1.1's in every port group by more than 1 ps (up to +153 ps on
+  `eq_data` clock-to-output at SS), with identical ports and LEF
+  (build/views/release_1_2_against_1_1.txt). The rebuild of releases 1.0 and
+  1.1 from an empty build folder against R2's databases has not been run in
+  this work; eco.tcl now takes its input database and parasitics from optional
+  settings whose defaults are release 1.0's, and release 1.0's ECO stage was
+  not run again after that change.
 
 - The ECO route releases held nets only where the router's own rule check on
   the spliced DEF finds a violation with a new wire; the router does not keep
