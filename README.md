@@ -109,9 +109,9 @@ gate (`make check-tap-zero-mutants`, with its negative case), then the reference
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit 892b475 with an empty HOME and an empty build folder
-passed in 20.9 minutes beside a release 1.2 flow run (decbef2's took 16.0
-minutes on an otherwise idle machine). The rebuilds and sign-off runs take
+a clean clone of commit 001bee0 with an empty HOME and an empty build folder
+passed in 20.5 minutes on an otherwise idle machine (892b475's took 20.9
+minutes beside a release 1.2 flow run, decbef2's 16.0). The rebuilds and sign-off runs take
 hours and are run by hand:
 
     make signoff                     # release 1.2; RELEASE=1 adds --release
