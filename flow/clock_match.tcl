@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set block_input [expr {$::env(CLOCK_MATCH_MODE) eq "reference" ? $::env(CLOCK_MATCH_DB) : "$::env(BUILD_DIR)/4_cts_repaired.odb"}]
+set block_input [expr {$::env(CLOCK_MATCH_MODE) eq "reference" ? $::env(CLOCK_MATCH_DB) : "$::env(BUILD_DIR)/4_cts_split.odb"}]
 
 # LIBRARIES
 # One session holds the three corners, since every candidate is judged at all of them.

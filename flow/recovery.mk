@@ -40,9 +40,19 @@ DOWNSIZE_SETUP_GUARD_PS := 20
 DOWNSIZE_DONT_USE       := *x1p*_ASAP7* SDF* ICG* DFFHQx4* HB*
 export DOWNSIZE_PATH_PERCENT DOWNSIZE_SETUP_GUARD_PS DOWNSIZE_DONT_USE
 
-CTS_STEP_SCRIPTS := flow/clock_match.tcl $(CLOCK_MATCH_REFERENCE) flow/downsize.tcl
+# LEAF SPLIT
+# Registers more than 40 um from their leaf's driver hang on a buffer of their own beside them,
+# in groups of 20 um at most, since the builder's clustering let two hclk leaves of run A2 span
+# 128 and 84 um, and their far registers saw 73 ps of clock-pin slew at TT (limit 60).
+LEAF_SPLIT_DISTANCE_UM := 40
+LEAF_SPLIT_GROUP_UM    := 20
+LEAF_SPLIT_BUFFER      := BUFx16f_ASAP7_75t_L
+export LEAF_SPLIT_DISTANCE_UM LEAF_SPLIT_GROUP_UM LEAF_SPLIT_BUFFER
+
+CTS_STEP_SCRIPTS := flow/leaf_split.py flow/clock_match.tcl $(CLOCK_MATCH_REFERENCE) flow/downsize.tcl
 define CTS_STEPS
 mv $@ $(BUILD)/4_cts_repaired.odb
+$(PYTHON_ODB) flow/leaf_split.py $(BUILD)/4_cts_repaired.odb $(BUILD)/4_cts_split.odb 2>&1 | tee $(LOGS)/4_3_split.log
 CLOCK_MATCH_MODE=match $(OPENROAD) -log $(LOGS)/4_3_match.log flow/clock_match.tcl
 flow/check_log.sh $(LOGS)/4_3_match.log
 $(OPENROAD) -log $(LOGS)/4_4_downsize.log flow/downsize.tcl
@@ -55,13 +65,20 @@ endef
 # core_clk path with 275 ps of slack keeps 15 ps with every cell swapped (doc/recovery.rst).
 RECOVER_SETUP_GUARD_PS := 15
 RECOVER_SWAP_SLACK_PS  := 275
-export RECOVER_SETUP_GUARD_PS RECOVER_SWAP_SLACK_PS
+# After the swaps, endpoints under 3 ps at SS take faster twins on their worst paths, on cells
+# that keep 10 ps of hold at both corners (doc/recovery.rst, Guards).
+RECOVER_REPAIR_TARGET_PS := 3
+RECOVER_REPAIR_HOLD_PS   := 10
+export RECOVER_SETUP_GUARD_PS RECOVER_SWAP_SLACK_PS RECOVER_REPAIR_TARGET_PS RECOVER_REPAIR_HOLD_PS
 
 # CLOCK MEANS AND DOWNSIZING ON THE ROUTED DATABASE
 # Before the ECO stage, each clock's mean is brought to release 1.1's final one at the routed
 # parasitics by the same two tree levels, and logic is downsized again at those parasitics with
 # the guard of the tree stage. The ECO stage starts from that database and routes it again.
-ECO_INPUT := 5_2_2_downsized
+# The ECO stage then routes every net among V1 keep-outs over the clock gates' own cuts
+# (flow/v1_keepout.py), which come out again after the Vt step: in run A2 two tap-net vias on
+# ICGx8DC CLK pins broke the deck's 23 nm corner rule, which the router's LEF lacks.
+ECO_INPUT := 5_2_3_keepout
 CLOCK_MATCH_ROUTED_TOLERANCE_PS := 0.5
 export ECO_INPUT CLOCK_MATCH_ROUTED_TOLERANCE_PS
 
@@ -70,6 +87,7 @@ $(OPENROAD) -log $(LOGS)/5_2_1_match.log flow/clock_match_routed.tcl
 flow/check_log.sh $(LOGS)/5_2_1_match.log
 $(OPENROAD) -log $(LOGS)/5_2_2_downsize.log flow/downsize_routed.tcl
 flow/check_log.sh $(LOGS)/5_2_2_downsize.log
+$(PYTHON_ODB) flow/v1_keepout.py add $(BUILD)/5_2_2_downsized.odb $(BUILD)/5_2_3_keepout.odb 2>&1 | tee $(LOGS)/5_2_3_keepout.log
 endef
 
 # The first repair reads the parasitics of the route before the tree sizes and downsizing
@@ -77,7 +95,7 @@ endef
 # second repair from the extraction of the first one's full route, which release 1.0's ECO
 # stage read, follows, and the Vt recovery takes its database.
 ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/downsize_routed.tcl \
-  flow/vt_recover.tcl
+  flow/v1_keepout.py flow/vt_recover.tcl
 define ECO_STEPS
 mv $@ $(BUILD)/5_3_0_eco.odb
 mv $(BUILD)/5_3_eco.spef $(BUILD)/5_3_0_eco.spef
@@ -88,4 +106,6 @@ flow/check_log.sh $(LOGS)/5_3_eco_second.log
 mv $@ $(BUILD)/5_3_1_eco.odb
 $(OPENROAD) -log $(LOGS)/5_3_2_vt.log flow/vt_recover.tcl
 flow/check_log.sh $(LOGS)/5_3_2_vt.log
+mv $@ $(BUILD)/5_3_2_vt.odb
+$(PYTHON_ODB) flow/v1_keepout.py remove $(BUILD)/5_3_2_vt.odb $@ 2>&1 | tee $(LOGS)/5_3_3_keepout.log
 endef

@@ -376,6 +376,105 @@ for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
 }
 puts "VT: [llength $swapped] cells swapped, $reverted_guard reverted for the guard"
 
+# SETUP REPAIR BY FASTER TWINS
+# The ECO stage's last full route moves long nets with weak drivers by 10 to 20 ps, after its
+# repair has run (run A2 ended at -11.3 ps at SS). Endpoints under RECOVER_REPAIR_TARGET_PS at
+# the slow corner take, one cell a path a round, the faster twin of the slowest logic cell on
+# their worst path: RVT to LVT, else LVT to SLVT. A twin keeps the footprint, so no wire moves
+# and the extraction above stays exact. Clock network cells, registers and the cells that the
+# recovery leaves out stay as they are, and a cell whose pins keep less than
+# RECOVER_REPAIR_HOLD_PS of hold at either corner is not made faster (doc/recovery.rst, Guards).
+set repair_target $::env(RECOVER_REPAIR_TARGET_PS)
+set repair_hold $::env(RECOVER_REPAIR_HOLD_PS)
+set faster_twins {}
+proc faster_twin {master} {
+  set name [$master getName]
+  if {![dict exists $::faster_twins $name]} {
+    set twin NULL
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+      if {[string match *$from $name]} {
+        set twin [$::db findMaster [regsub "$from\$" $name $to]]
+        break
+      }
+    }
+    if {$twin ne "NULL" && [footprint $twin] ne [footprint $master]} {
+      error "VT: [$twin getName] differs from $name in size, pins or obstructions"
+    }
+    dict set ::faster_twins $name $twin
+  }
+  dict get $::faster_twins $name
+}
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+set repaired {}
+set repair_rounds 0
+set repair_refused {}
+set worst_before_repair [expr {[sta::worst_slack_cmd max] * 1e12}]
+for {set round 1} {$round <= 40} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $repair_target]
+  if {![llength $paths]} break
+  # The points are read before any hold query, which would search again and free the paths.
+  set path_points {}
+  foreach path $paths {
+    lappend path_points [lmap point [get_property $path points] {
+      list [get_property $point pin] [get_property $point arrival]
+    }]
+  }
+  set chosen {}
+  foreach points $path_points {
+    set best ""
+    set previous_arrival ""
+    foreach point $points {
+      lassign $point pin arrival
+      # Ports have no cell and end the walk's candidates.
+      if {$pin ne "NULL" && $previous_arrival ne "" && [get_property $pin direction] eq "output"
+          && ![catch {get_cells -quiet -of_objects $pin} cell] && [llength $cell] == 1} {
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        set delay [expr {$arrival - $previous_arrival}]
+        if {$inst ne "NULL" && ![dict exists $clock_cells $name] && ![$inst isDoNotTouch]
+            && ![dict exists $repair_refused $name]} {
+          set master [$inst getMaster]
+          if {![regexp {^(TIEHI|TIELO|TAPCELL|FILLER|DECAP|ICG|XOR2|XNOR2|HA|SDF|DFF|DHL|DLL)} [$master getName]]
+              && [$master getType] eq "CORE" && [faster_twin $master] ne "NULL"
+              && ($best eq "" || $delay > [lindex $best 1])} {
+            set hold 1e30
+            foreach cell_pin [get_pins -of_objects $cell] {
+              set hold [expr {min($hold, [hold_slack $cell_pin])}]
+            }
+            if {$hold >= $repair_hold} {
+              set best [list $inst $delay]
+            } else {
+              dict set repair_refused $name $hold
+            }
+          }
+        }
+      }
+      set previous_arrival $arrival
+    }
+    if {$best ne ""} {
+      dict set chosen [[lindex $best 0] getName] [lindex $best 0]
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name inst} $chosen {
+    set from [$inst getMaster]
+    set to [faster_twin $from]
+    $inst swapMaster $to
+    lappend repaired [list $name [$from getName] [$to getName]]
+  }
+  set repair_rounds $round
+  puts "VT: repair round $round, [llength $paths] endpoints under [format %.1f $repair_target] ps,\
+    [dict size $chosen] cells made faster, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+set repair_left [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $repair_target]]
+puts "VT: [llength $repaired] cells made faster in $repair_rounds rounds, $repair_left endpoints\
+  still under [format %.1f $repair_target] ps, [dict size $repair_refused] cells refused for hold"
+
 # TIMING AFTER
 # The modes are opened again on a cleared timer, so the checks do not rest on the incremental
 # updates.
@@ -411,6 +510,22 @@ lappend text ""
 lappend text "candidates [llength $candidates], LVT cells under the guard kept $kept_slack,\
   clock network cells and clock gates kept [dict size $clock_cells]"
 lappend text "swapped [llength $swapped], reverted for the guard $reverted_guard"
+lappend text ""
+lappend text "setup repair to [format %.1f $repair_target] ps at the slow corner: worst setup\
+  [format %.1f $worst_before_repair] ps before, [llength $repaired] cells made faster in $repair_rounds\
+  rounds, $repair_left endpoints left under the target, [dict size $repair_refused] cells refused\
+  for less than [format %.1f $repair_hold] ps of hold"
+set repair_kinds {}
+foreach cell $repaired {
+  lassign $cell name from to
+  dict incr repair_kinds "[regsub {^.*_ASAP7_75t_} $from {}] to [regsub {^.*_ASAP7_75t_} $to {}]"
+}
+dict for {kind count} $repair_kinds {
+  lappend text "  $kind: $count"
+}
+foreach cell $repaired {
+  lappend text "  [join $cell { }]"
+}
 lappend text ""
 lappend text [format "%-12s %8s" family swapped]
 foreach family [lsort [dict keys $families]] {
@@ -473,6 +588,15 @@ foreach cell $swapped {
   set master [$output_db findMaster [$rvt getName]]
   if {$copy eq "NULL" || $master eq "NULL" || [[$copy getMaster] getName] ne [$lvt getName]} {
     error "VT: [$inst getName] does not match in the database copy"
+  }
+  $copy swapMaster $master
+}
+foreach cell $repaired {
+  lassign $cell name from to
+  set copy [$output_block findInst $name]
+  set master [$output_db findMaster $to]
+  if {$copy eq "NULL" || $master eq "NULL" || [[$copy getMaster] getName] ne $from} {
+    error "VT: $name does not match in the database copy for the repair"
   }
   $copy swapMaster $master
 }
