@@ -455,7 +455,8 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - Logic is downsized after the tree, before any route, and the area
        budget names each step.
      - the breakdown before and after, the goal on cell_area_um2
-     - open: A2 4.1% lower (6,120.6 um2), 5% needed
+     - open after three attempts: A3 (release run) 4.2% lower (6,116.9
+       um2), 5% needed; in signoff/pending
    * - PR2
      - The power levers were not sized against the records, and Vt swaps give
        nothing at TT, where sign-off measures power.
@@ -463,7 +464,8 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - A budget in mW by lever from switched capacitance and activity before
        the first run; Vt swaps counted against SS leakage only.
      - the breakdown (run D1), the goal on power_mw
-     - open: the budget reached 1.70 of the 2.46 mW needed, A2 saved 1.40
+     - open after three attempts: the budget reached 1.70 of the 2.46 mW
+       needed, A2 saved 1.40 and A3 1.39 (23.23 mW); in signoff/pending
    * - PR3
      - A guard of setup at SS and hold at FF misses shift-mode hold, worst at
        SS, and the clock limits.
@@ -473,8 +475,10 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
        stage's library copies; clock reports after every stage that touches
        the tree.
      - sign-off slack in both modes, make check-clocks
-     - partly: Vt recovery kept every endpoint at its guard and hold in both
-       modes (L1, A2); A2's setup miss comes from the downsizing
+     - closed on A3: setup +3.1 ps at SS after the Vt step and a repair by
+       faster twins on the final route, hold +4.2 ps at FF and removal
+       +12.1 ps in both modes (sign-off); A2's setup miss came from the
+       downsizing and the ECO stage's full routes
    * - PR4
      - Release 1.1's final database as the frozen start costs a 77-minute ECO
        build in every release 1.2 sign-off.
@@ -482,7 +486,8 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - The start is release 1.0's pin-placed floorplan (2_3_pins.odb), which
        the floorplan stages build in minutes.
      - frozen check of signoff/merseburg_eqt_recovery.toml
-     - frozen passes (A2); stage times of a release run open
+     - frozen passes (A2, A3); A3 reached GDS in 2 h 27 min from an empty
+       folder, and the floorplan stages took under a minute
    * - PR5
      - A configuration name other than the locked limits' was thought to fail
        the lock check.
@@ -499,7 +504,8 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
        register files stay on their leaves, only leaves with at most 18
        registers are made smaller.
      - make check-clocks after every stage that touches the tree
-     - skew 74.2 ps at SS on A2, passes; hclk clock-pin slew open
+     - passes on A3; hclk's clock-pin slew (73 ps at TT on A2, from two
+       leaves 84 and 128 um long) is 52.9 ps at most after the leaf split
    * - PR7
      - Sizing the tree moves each clock's mean arrival, so a chip balanced to
        release 1.1's means sees every output later and inputs built to a 0 ns
@@ -508,9 +514,8 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - Each clock's mean within 2 ps of release 1.1's at SS, TT and FF; the
        tree stage matches the means to release 1.0's tree stage.
      - ``make check-clock-means`` with its negative case
-     - passes on A2, within 1.5 ps at every corner, after the match at the
-       routed parasitics (the tree-stage estimates alone missed core_clk by
-       3 ps, run A1)
+     - passes on A2 and A3, after the match at the routed parasitics (the
+       tree-stage estimates alone missed core_clk by 3 ps, run A1)
    * - PR8
      - A target left in pending after three attempts cannot pass a
        ``--release`` run.
@@ -518,4 +523,7 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - The release run is then ``make signoff`` without ``--release``, which
        must end SIGNOFF OPEN with only that row open.
      - the release run's record
-     - open
+     - A3's sign-off ends SIGNOFF OPEN with only the three goals open; the
+       make target failed on one own negative case that found no release
+       1.1 database (rule fixed, rerun alone); a release run of the fixed
+       commit is open

@@ -630,12 +630,17 @@ supply straps are release 1.0's (sign-off's frozen check of run Z4).
 Release 1.2
 -----------
 
-Release 1.2 is not released. Its run A2 (runs/r12_recovery.rst) has release
-1.1's ports, pin shapes and order, die and core (sign-off's frozen check), and
-each clock's mean arrival at the registers within 1.5 ps of the insertion table
-above at SS, TT and FF (``make check-clock-means``). Every timing table of its
-views moves by more than 1 ps against release 1.1's, since the block is placed
-and routed again (``make check-recovery-views``, which lists them in
-build/views/release_1_2_against_1_1.txt); the largest moves at SS are the
-clock-to-output of ``hrdata`` (+248 ps), ``eq_data`` (+153 ps) and ``tap_data``
-(-168 ps). A chip must take release 1.2's own views when it is released.
+Release 1.2's release run A3 (runs/r12_recovery.rst) has release 1.1's ports,
+pin shapes and order, die and core (sign-off's frozen check, and its LEF and
+netlist ports are identical to release 1.1's, ``make check-recovery-views``).
+Nothing changes at the pins. Each clock's mean arrival at the registers stays
+within 2 ps of the insertion table above at SS, TT and FF (``make
+check-clock-means``), so a chip balanced to release 1.1 stays balanced. Every
+timing table of its views moves by more than 1 ps against release 1.1's,
+since the block is placed and routed again; build/views/release_1_2_against_1_1.txt
+lists them. The largest moves at SS are clock-to-output of ``hrdata`` (+230
+ps), ``eq_data`` (+180 ps) and ``tap_data`` (-171 ps), and hclk's latest clock
+path (117 to 168 ps): the registers of ``hrdata[7]``, ``[24]``, ``[25]``,
+``[26]`` and ``[31]`` sit at the south-east end of the hclk tree behind a buffer
+of their own (the leaf split), so hclk's port skew at SS is 45.9 ps against
+200 ps. A chip must take release 1.2's own views.

@@ -224,6 +224,39 @@ Each recovery step keeps a guard, derived from what follows the step:
        with the ECO stage's library copies
      - a slower data cell only delays arrivals, so hold can only improve;
        clock network cells are left out
+   * - setup repair by faster twins, after the Vt recovery
+     - endpoints under 3 ps of setup at SS take the faster twin (RVT to LVT,
+       else LVT to SLVT) of the slowest logic cell on their worst path, one
+       cell a path a round; only cells whose pins keep at least 10 ps of hold
+       at SS and FF; registers, clock network cells, XOR2, XNOR2 and HA left
+       out; hold and removal then as for the Vt recovery
+     - it follows the ECO stage's last full route, which moved run A2's weak
+       drivers by 10 to 20 ps after the repair had run. A twin keeps the
+       footprint, so no wire moves and the stage's own extraction stays exact
+       (it read -11.3 ps where sign-off read -11.293 on A2), so 3 ps covers
+       rounding, and the 30 ps setup uncertainty is already inside the slack.
+       A faster twin only moves arrivals earlier, so hold can only lose, and
+       only on paths through the cell. In the kit's Liberty an SLVT cell takes
+       0.70 to 0.91 of its LVT twin's delay at FF (INVx1, BUFx2, AOI21xp33,
+       MAJx2, AO21x1 and NAND2x1 read), so 10 ps covers a cell of up to 33 ps
+       at FF; a slower cell rests on the stage's hold and removal checks in
+       both modes, which stop the stage. This is a weakness of the rule: it
+       does not scale with the cell's own delay
+   * - leaf split after the tree
+     - registers more than 40 um from their leaf's driver go on a buffer of
+       their own, groups within 20 um; core_clk's tree and the memory pins
+       untouched
+     - run A2's hclk and lane leaves that reach at most 39.9 um met the 60 ps
+       clock-pin slew at TT; the two that reached 84 and 128 um did not (73.0
+       ps, almost all in the wire). The clock matches after it size the new
+       buffers with the clock's last level, so each clock's mean keeps its
+       bound
+   * - V1 keep-outs during the ECO stage
+     - the router keeps 18 nm plus 5 nm from every clock gate's own V1 cut;
+       the keep-outs leave the database after the Vt step
+     - the deck's corner-to-corner rule V1.S.2 asks 23 nm and the router's
+       LEF knows 18 nm, and run A2's only two markers were tap-net vias next
+       to ICGx8DC CLK pin cuts (20.6 and 18.4 nm)
    * - clock network
      - insertion at most 350 ps and skew at most 80 ps at every corner, each
        clock's mean within 2 ps of release 1.1's
@@ -277,20 +310,43 @@ memories one level earlier, at least 600 of their 1,468 buffers must go.
 Results
 -------
 
-Run A2 (runs/r12_recovery.rst) is the flow's second run and its first to GDS.
-Against release 1.1 it has 1,946 hold buffers (42% fewer, target met), 36%
-less scan wiring, 5.7% less standard-cell power (23.220 against 24.617 mW;
-1.40 of the 2.46 mW needed) and 4.1% less cell area (6,120.6 against 6,384.7
-um2; 264 of the 319 um2 needed), with every clock's mean within 1.5 ps of
-release 1.1's at every corner, core_clk skew 74.2 ps at SS, and the same ports,
-pins, pin order and outline (sign-off's frozen check). It is not signed off:
-setup misses by 11.3 ps at SS, hclk's clock-pin slew is 73 ps at TT, and two V1
-spacing markers stand, besides the power and area goals. signoff/pending lists
-each with its figure.
+Release 1.2's release run is run A3 (runs/r12_recovery.rst), the third attempt:
+``make signoff`` in a clean clone of commit 03a9c18 with an empty build folder
+and an empty HOME. It ends SIGNOFF OPEN with 28 checks passed and only the
+goals open: power_mw 88.275 (at most 87.200), standard-cell power 23.23 mW (at
+most 22.155; release 1.1 24.617, 5.6% lower), cell_area_um2 6,116.9 (at most
+6,065.4; release 1.1 6,384.7, 4.2% lower). Setup is +3.1 ps at SS, hold +4.2 ps
+at FF, the clock-pin slew at TT 52.9 ps at most, and the DRC deck clean.
+Release 1.2 is therefore released without being signed off on its power and
+area targets, which signoff/pending keeps with these figures. Every own check
+passed with its negative case in that run except the clock means' negative
+case, which found no release 1.1 database in the clean folder; its rule now
+names that database, and rerun alone in the same clone it failed as intended.
 
-The setup miss comes from the downsizing: weak drivers chosen on estimated, and
-then on routed parasitics that the resized cells make stale, move by 10 to 20
-ps whenever the ECO stage routes every net again, so neither the first nor the
-second ECO repair held. The slew miss comes from the routed match, which chose
-a BUFx6f root for hclk with no bound on the clock-pin slew. Both are for the
-next attempt, together with the power levers that remain in the clock network.
+The three attempts:
+
+- A1, the first flow run: the tree-stage estimates missed the routed means
+  by up to 4.6 ps, so the routed match was added.
+- A2, the flow with the means matched at the tree stage and again at the
+  routed parasitics, downsizing again before the ECO stage, and a second ECO
+  repair: 1.40 of the 2.46 mW and 264 of the 319 um2, but setup -11.3 ps at
+  SS, hclk's clock-pin slew 73 ps at TT and two V1.S.2 markers.
+- A3, A2's levers with the three misses mended: far registers of a clock leaf
+  on a buffer of their own (the slew miss came from two hclk leaves 84 and 128
+  um long, not from the root size, as first thought), V1 keep-outs over the
+  clock gates' own cuts while the ECO stage routes, and a setup repair by
+  faster twins on the final route. Its power and area are A2's within 0.01 mW
+  and 4 um2.
+
+Why the targets are out of reach with these levers: the clock network draws
+half the standard-cell power (12.1 mW in release 1.1), and of it the register
+clock pins (5.7 mW) cannot change, since every register is already the
+smallest scan flop and the gates and their enables come from the frozen RTL.
+The tree buffers are held by the 2 ps bound on each clock's mean and the 80 ps
+skew at SS, which left 0.73 mW to take there (T2: every leaf at BUFx6f would
+give 0.4 mW more and a skew of 78.3 ps on release 1.1's routing, with no
+head-room for a new placement). Hold buffers gave 0.34 mW with the 42% cut,
+and downsizing 0.28 mW at a 20 ps guard, of which A2's setup miss (10 to 20 ps
+moved by each full route) shows that the ECO stage's full routes spend all.
+No lever found here reaches the remaining 1.07 mW within the frozen RTL, the
+2 ps bound on the means and the clock limits.

@@ -341,3 +341,149 @@ The hold buffer target (at most 2,012) is met. Power saved 1.40 of the 2.46 mW
 needed: the tree 0.73 mW (leaves 0.83 mW in T2, less the tree changes of the
 two matches), hold buffers 0.34 mW, logic and registers 0.28 mW. Area saved 264
 of the 319 um2 needed.
+
+Trials for the third attempt, on A2's databases
+-----------------------------------------------
+
+T7, setup repair by faster twins (flow/vt_recover.tcl of commit 03a9c18 on A2's
+second-repair database ``5_3_1_eco.odb``, four threads, 12 min 17 s): the Vt
+recovery as in A2 (5,542 cells swapped, none reverted), then one repair round:
+15 endpoints under 3 ps at SS, 10 cells to SLVT (OR3x1, two OR4x1, OR5x1,
+MAJx2, AOI21xp33, INVxp33, INVx1, two BUFx2), none refused for hold, worst setup
+at SS -11.3 to +3.2 ps, 0 endpoints left under 3 ps. Hold and removal at SS and
+FF in both modes as after the recovery alone (func hold +22.0 / +4.9 ps, shift
+hold +22.0 / +4.9 ps).
+
+T8, leaf split (flow/leaf_split.py on A2's tree-repair database
+``4_cts_repaired.odb``): 3 buffers on 42 non-core leaves, for 1, 2 and 4
+registers at 86.0, 42.9 and 86.8 um from their drivers; every lane leaf
+reaches at most 31.4 um and stays as it was. The placement estimates do not
+show the slew miss (8.1 ps at TT at ``hrdata[7]`` before the split, 6.2 after,
+against 73.0 ps routed), so the split is judged on the routed run only.
+
+T9, V1 keep-outs (flow/v1_keepout.py on A2's final database): 3,458 keep-outs
+over the 182 clock gates. With them, the router's pin access over the whole
+design (598 unique instances) gave no pin without an access point. The covering
+keep-out of the first marker is (98.339, 113.539) to (98.367, 113.567) um,
+over the CLK pin cut at (98.344, 113.544). A route of only the two tap nets
+among the settled wires (six threads) stopped in its second iteration with
+DRT-1231 on the D pin of ``host_write_data[8]``, an SDFHx1 with no clock gate
+near it: the failure of routing a few nets among settled wires that the ECO
+stage's comments record, which is why that stage routes every net again. This
+trial therefore says nothing about convergence; the release run's ECO stage is
+the test.
+
+A3: the release run of commit 03a9c18
+-------------------------------------
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in a clean clone of 03a9c18
+with an empty build folder and an empty HOME, 8 threads and 14 in the ECO
+stage, started 21:39. It is the third attempt at the targets and release
+1.2's release run, without ``--release`` since the power and area goals stay
+open (doc/recovery.rst). A2's steps are unchanged; the three changes of the
+third attempt are the leaf split (T8), the V1 keep-outs (T9) and the setup
+repair by faster twins (T7). Stage ends: placement 21:44, tree stage 21:45,
+tree-stage match 22:01, downsizing 22:06, global route 22:14, detailed route
+22:47 (0 violations), routed match and downsizing 22:56, first ECO repair
+23:21, second 23:50, Vt step 00:05, final and GDS 00:06 (2 h 27 min from an
+empty folder), sign-off 00:07 to 00:45.
+
+- Tree stage and repairs as A2 (the split comes after them). Leaf split: the
+  same 3 buffers as T8. The tree-stage match moved hclk from +8.5 / +6.6 /
+  +5.7 ps (A2 +6.2 / +4.8 / +4.3, the difference being the split) to +0.8 /
+  +0.6 / +0.3 with a BUFx12f last level; the other clocks as in A2.
+- Downsizing 6,199.2 to 6,052.4 um2, 6,053.7 after hold repair; shift stage
+  300 hold buffers; detailed route 0 violations.
+- Routed match, ps at SS / TT / FF against release 1.1's final means: core_clk
+  +1.5 / +0.7 / +0.3 before and after (no size pair came closer by 0.05 ps),
+  lane_clk0 to lane_clk3 within 1.4, hclk -0.2 / +0.3 / +0.5 with a BUFx16f last
+  level. Routed downsizing 1,170 cells, 6,127.7 to 6,085.3 um2. 3,458 V1
+  keep-outs over 182 clock gates.
+- First ECO repair: 171 cells added, 124 resized or moved, every net routed
+  again among the keep-outs with 0 violations; setup at SS -7.3 to -6.2 ps, hold
+  at FF -4.4 to -0.9 ps. Second: setup -6.2 to -1.3 ps, hold at FF -0.9 to +4.3
+  ps, both modes; 0 violations again.
+- Vt step: 5,470 candidates, 5,436 swapped (LVT 39,750 to 34,308, RVT 2,216 to
+  7,652), none reverted; then 6 cells to SLVT in two rounds (OR3x1, INVxp33, four
+  BUFx2; SLVT 189 to 195), none refused for hold: setup at SS -1.3 to +3.1 ps,
+  hold at SS and FF +24.0 and +4.2 ps in both modes, removal +39.6 / +12.4 ps in
+  shift. The keep-outs then came out (3,458 removed).
+
+Sign-off (runs/r12_a3_signoff_excerpts.txt): SIGNOFF OPEN, 28 passed, open:
+goals; not applicable: antenna, rebuilt, levels, faults, and record, since the
+run wrote release 1.2's 19 rows of runs/signoff.csv. Setup +3.132 ps at SS,
+hold +4.239 ps at FF (func and shift), removal +12.1 ps at FF; clock-pin slew at
+TT 52.9 ps at most (limit 60), hclk port skew 45.9 ps at SS (limit 200, the
+split registers ``hrdata[24]`` at 180 ps against a mean of 134); DRC with its
+258 rules, routing, LVS, equivalence, frozen ports, pins, pin order and outline,
+IR (2.102% VDD), gate-level simulation, mutants 30 of 30 and 20 of 20, coverage
+97.32% lines. Open, in signoff/pending: power_mw 88.275 (at most 87.200),
+standard-cell power 23.23 mW (at most 22.155), cell_area_um2 6,116.9 (at most
+6,065.4).
+
+Own checks, run in the release run's loop and, to have their figures early,
+once more beside it in the same clone (all passed; the loop's results are in
+its log): clock insertion and skew, core_clk 258.5 to 331.9 ps, skew 73.4 ps at
+SS (TT 206.2 to 264.8, 58.6; FF 176.5 to 227.5, 51.0), lane clocks at most 96.9
+ps and 23.9 ps; clock means against release 1.1, ps at SS / TT / FF: core_clk
++1.9 / +1.0 / +0.6, lane_clk0 +1.4 / +0.3 / -0.6, lane_clk1 to lane_clk3 within
+0.8, hclk +0.6 / +0.9 / +1.2. core_clk at SS is 0.1 ps inside the 2 ps bound:
+the routed match left it at +1.5 ps, since no pair of its two levels' sizes came
+closer, and the ECO stage's full routes added 0.4 ps. SLVT share 195 of 42,155
+cells. The power breakdown agrees with sign-off's power_mw to -0.108% and its
+negative case fails as intended.
+
+Release 1.1 (D1) against A2 and A3, from the breakdowns and sign-off:
+
+==============================  ===========  ===========  ===========
+figure                          release 1.1  A2           A3
+==============================  ===========  ===========  ===========
+power_mw (sign-off)             89.662       88.266       88.275
+standard-cell power, mW         24.617       23.220       23.231
+clock tree buffers, mW          5.671        4.942        4.954
+clock gates, mW                 0.673        0.629        0.628
+register clock pins, mW         5.741        5.739        5.739
+registers, rest, mW             2.153        2.057        2.056
+hold buffers, mW                0.899        0.557        0.557
+other logic, mW                 9.459        9.275        9.274
+leakage, standard cells TT, mW  0.056        0.049        0.049
+leakage, standard cells SS, mW  0.541        0.468        0.467
+cell_area_um2 (sign-off)        6,384.7      6,120.6      6,116.9
+hold buffers                    3,354        1,946        1,948
+  memory inputs                 1,468        881          881
+  register D pins               949          1,033        1,032
+  scan inputs (SI)              936          31           34
+scan wiring, um                 28,230       18,139       18,206
+scan switched power, mW         0.285        0.221        0.220
+clock tree buffers (cells)      (565 core)   (549 core)   608 (549 core)
+setup at SS (sign-off), ps      +11.233      -11.293      +3.132
+hold at FF (sign-off), ps       +2.895       +4.914       +4.239
+placed cells                    43,245       42,169       42,155
+==============================  ===========  ===========  ===========
+
+A3 keeps A2's savings: standard-cell power 5.6% lower (1.39 of the 2.46 mW),
+cell area 4.2% lower (268 of the 319 um2), hold buffers 42% fewer (target met).
+The three goals stay open after three attempts (doc/recovery.rst, Results).
+
+The make target itself failed: ``release 1.2: failed:
+check-clock-means-negative``, after 4 h 10 min. That negative case spoils a copy
+of release 1.1's final database, which nothing had built in the clean folder,
+and its spoiling session stopped on the missing file; its rule named no
+prerequisite. Every other own check and negative case passed in the loop,
+and so did the breakdown and its negative case. The rule now names release
+1.1's database and parasitics as prerequisites (tests/clock_means.mk). Once
+release 1.1 had been rebuilt in the same clone (below), the negative case was
+run again there with the fixed rule, and failed on core_clk as intended (+28.7
+ps at SS against the 2 ps limit). A release run of the fixed commit, in which
+the whole target passes, has not been made.
+
+Rebuild of releases 1.0 and 1.1 from the empty build folder of the same clone:
+release 1.1's four-state negative case reads release 1.0's final netlist, so
+the release run built release 1.0 to its final database beside the sign-off
+(00:10 to 01:33), and ``make eco-tap-zero`` then built release 1.1 in 18 min.
+``final.odb`` md5 8f069369ba490076ae5e1d705c9e4869 (release 1.0) and
+e7593d35ef8af6b361835c5d4d9f38fa (release 1.1), R2's byte for byte, with
+eco.tcl's new optional settings at their defaults. Release 1.1's GDS has R2's
+size, and 1,176 bytes differ, all in the date fields of its structure and
+library records.
+

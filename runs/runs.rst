@@ -159,6 +159,17 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 2 V1.S.2 markers
      - 42,169 placed, 6,121 um2
+   * - A3 (release 1.2 release run)
+     - clean clone of 03a9c18, empty build folder and HOME
+     - ``make signoff RECOVERY_SIGNOFF_FLAGS=--record``: SIGNOFF OPEN (open:
+       goals), 28 passed; own checks passed but check-clock-means-negative,
+       which found no release 1.1 database (rule fixed, rerun passed)
+     - +3.1 at SS (sign-off)
+     - lane and hclk paths all positive; clock-pin slew 52.9 ps at TT
+     - +4.2 (func FF); shift hold and removal pass
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 42,155 placed, 6,117 um2
 
 Function runs
 -------------
@@ -228,9 +239,10 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-D1, T1 to T6, L1, A1 and A2 are described in r12_recovery.rst (sign-off
+D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
 excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
-r12_a2_clock_tree.png show A2). R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in
+r12_a2_clock_tree.png show A2; A3's excerpts are r12_a3_signoff_excerpts.txt,
+and r12_a3_final.png and r12_a3_clock_tree.png show it). R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in
 z_tap_zero_signoff_excerpts.txt); z_tap_zero_final.png and
 z_tap_zero_east_edge.png show Z4. P0 is described in p0_replay_width.rst, P1 in p1_placement.rst, P2 in
 p2_cts.rst, P3 in p3_cts.rst, P4 in p4_full.rst (report excerpts in

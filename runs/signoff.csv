@@ -17,6 +17,25 @@ merseburg_eqt,synth_cells,37155
 merseburg_eqt,timed_endpoints,31957
 merseburg_eqt,window_symbols_before_last_cycle,16383
 merseburg_eqt,wire_length_um,392871
+merseburg_eqt_recovery,bench_ingress_ns,8.56
+merseburg_eqt_recovery,bench_replay_width,1
+merseburg_eqt_recovery,bench_retrain_cycles,16384
+merseburg_eqt_recovery,cell_area_um2,6116.89
+merseburg_eqt_recovery,core_area_um2,33592.3
+merseburg_eqt_recovery,die_area_um2,35215.9
+merseburg_eqt_recovery,die_aspect_ratio,1.37838
+merseburg_eqt_recovery,excepted_endpoints,3821
+merseburg_eqt_recovery,exceptions,24
+merseburg_eqt_recovery,hold_slack_ns,0.004239
+merseburg_eqt_recovery,max_delays_ns,11.8
+merseburg_eqt_recovery,period_ns,1
+merseburg_eqt_recovery,power_mw,88.2754
+merseburg_eqt_recovery,setup_slack_ns,0.003132
+merseburg_eqt_recovery,standard_cell_power_mw,23.2305
+merseburg_eqt_recovery,synth_cells,37173
+merseburg_eqt_recovery,timed_endpoints,31979
+merseburg_eqt_recovery,window_symbols_before_last_cycle,16383
+merseburg_eqt_recovery,wire_length_um,383261
 merseburg_eqt_tap_zero,bench_ingress_ns,8.56
 merseburg_eqt_tap_zero,bench_replay_width,1
 merseburg_eqt_tap_zero,bench_retrain_cycles,16384

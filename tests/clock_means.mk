@@ -35,7 +35,10 @@ CLOCK_MEAN_SPOIL := REPORT_DB=$(CLOCK_MEAN_RELEASE_DB) CLOCK_SPOIL_CELL=BUFx2_AS
   SPOIL_DB=$(REPORT_DIR)/clock_means_spoiled.odb
 CLOCK_MEAN_SPOILED := REPORT_DB=$(REPORT_DIR)/clock_means_spoiled.odb REPORT_SPEF=$(CLOCK_MEAN_RELEASE_SPEF)
 
-check-clock-means-negative:
+# Release 1.1's database is a prerequisite: in a clean build folder the release run of commit
+# 03a9c18 reached this check before anything had built it, and the spoiling session stopped on
+# the missing file (run A3).
+check-clock-means-negative: $(CLOCK_MEAN_RELEASE_DB) $(CLOCK_MEAN_RELEASE_SPEF)
 	@mkdir -p $(REPORT_DIR); rm -f $(REPORT_DIR)/clock_means_spoiled.odb $(REPORT_DIR)/clock_means_spoiled_SS.txt
 	$(call report_session,spoil_clock_root,clock_means_spoil,SS,$(CLOCK_MEAN_SPOIL))
 	! $(call report_session,clock_means,clock_means_spoiled,SS,$(CLOCK_MEAN_SPOILED))

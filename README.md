@@ -16,13 +16,21 @@ in which `tap_valid` is low. It is release 1.0 with a functional ECO on release
 no start cell. Release 1.0 stays buildable, and `make signoff-releases-1-0-1-1`
 rebuilds and signs off both.
 
-Release 1.2, which is not released, recovers power and area from release 1.1
-with the same function, pins and outline (doc/recovery.rst, runs/r12_recovery.rst):
-release 1.1's patched RTL placed and routed again with the scan chains restitched
-by clock leaf, the memory clocks one tree level up, small leaves at a smaller
-buffer, logic downsized before the route and again before the ECO stage, Vt
-recovery after it, and each clock's mean arrival held to release 1.1's. `make
-signoff` now rebuilds and signs off release 1.2.
+Release 1.2 is the current design: release 1.1's patched RTL placed and
+routed again for less power and cell area, with the same function, ports, pins,
+pin order and outline, and each clock's mean arrival held within 2 ps of
+release 1.1's (doc/recovery.rst, runs/r12_recovery.rst). Its flow restitches
+the scan chains by clock leaf, hangs the memory clocks one tree level up, gives
+small leaves a smaller buffer, puts far registers of a leaf on a buffer of
+their own, downsizes logic before the route and again before the ECO stage,
+and after it swaps slack to RVT and repairs the last setup misses with faster
+twins of the same footprint. **Release 1.2 is not signed off on its power and
+area targets**: its release run ends SIGNOFF OPEN with every other check
+passed and only the three goals open (signoff/pending); one own check's
+negative case could not run in that clean folder and was rerun alone after a
+fix (below). `make signoff` rebuilds and signs off release 1.2.
+
+![routed layout of release 1.2](runs/r12_a3_final.png)
 
 ![routed layout](runs/z_tap_zero_final.png)
 
@@ -30,7 +38,8 @@ signoff` now rebuilds and signs off release 1.2.
 
 ![core clock tree](runs/clock_tree.png)
 
-The pictures are the routed and filled design of release 1.1 (run Z4), the east
+The first picture is release 1.2's routed and filled design (run A3); the
+others are the routed and filled design of release 1.1 (run Z4), the east
 edge with the ECO's cells (orange) and routes (blue), and the core_clk tree of
 release 1.0 (run P6), which the ECO left as it was. The floorplan has the
 register files in the west band, the two sample banks as mirrored pairs of
@@ -38,6 +47,41 @@ macro columns with the LMS logic between them, and the tap-cache and decoder
 columns in the east.
 
 ## Targets and results
+
+**Release 1.2** is the flow of commit 03a9c18; later commits add records only.
+Its release run A3, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` in a clean
+clone of 03a9c18 with an empty build folder and an empty HOME, reached GDS in
+2 h 27 min and gave SIGNOFF OPEN for `signoff/merseburg_eqt_recovery.toml`: 28
+passed (frozen, slack, clocks, drc, lvs, routing, equiv, rtl, gatesim, mutants,
+coverage, ir, power and electrical among them), open: goals; not applicable:
+antenna, rebuilt, levels, faults, and record, since the run wrote release 1.2's
+rows of runs/signoff.csv. Every own check of release 1.2 passed with its
+negative case but one: the clock means' negative case found no release 1.1
+database in the clean folder, since its rule named none, and so the make
+target failed after 4 h 10 min. The rule now names it; rerun in the same clone
+once release 1.1 had been rebuilt there, the negative case failed as intended.
+A release run of the fixed commit has not been made. Against release 1.1
+(runs/r12_recovery.rst, A3):
+
+| figure | release 1.1 | release 1.2 (A3) | target |
+|---|---|---|---|
+| standard-cell power (sign-off basis, TT, workload) | 24.617 mW | 23.23 mW, 5.6% lower | 10% lower (22.155): **missed** |
+| power_mw | 89.662 mW | 88.275 mW | at most 87.200: **missed** |
+| cell_area_um2 | 6,384.7 | 6,116.9, 4.2% lower | 5% lower (6,065.4): **missed** |
+| hold buffers | 3,354 | 1,948, 42% fewer | 40% fewer: met |
+| leakage, standard cells, TT / SS | 0.056 / 0.541 mW | 0.049 / 0.467 mW | reported |
+| setup at SS / hold at FF (sign-off) | +11.2 / +2.9 ps | +3.1 / +4.2 ps | >= 0 |
+| core_clk insertion and skew at SS | 325.5 and 68.6 ps | 331.9 and 73.4 ps | 350, 80 |
+| clock means against release 1.1 | | within 1.9 ps (core_clk +1.9 ps at SS) | 2 ps |
+| clock-pin slew at TT | | 52.9 ps at most | 60 ps |
+| ports, pins, pin order, outline, LEF | | identical | identical |
+
+The same clean clone rebuilt release 1.0 (for release 1.1's four-state
+negative case) and then release 1.1 from its empty build folder: both final
+databases equal R2's byte for byte (md5), and release 1.1's GDS differs only
+in its date fields.
+
+The rows below are releases 1.0 and 1.1.
 
 **Release 1.0** is commit ac8ceca. **Release 1.1** is commit c92c488: its
 release run R2, `make signoff RELEASE=1` in a clean clone with an empty build
@@ -109,19 +153,24 @@ gate (`make check-tap-zero-mutants`, with its negative case), then the reference
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit 001bee0 with an empty HOME and an empty build folder
-passed in 20.5 minutes on an otherwise idle machine (892b475's took 20.9
-minutes beside a release 1.2 flow run, decbef2's 16.0). The rebuilds and sign-off runs take
+a clean clone of commit 03a9c18 with an empty HOME and an empty build folder
+passed in 19.4 minutes beside release 1.2's release run (001bee0's took 20.5
+minutes on an otherwise idle machine, decbef2's 16.0). The rebuilds and sign-off runs take
 hours and are run by hand:
 
-    make signoff                     # release 1.2; RELEASE=1 adds --release
+    make signoff                     # release 1.2; RELEASE=1 adds --release, RECOVERY_SIGNOFF_FLAGS=--record renews its rows
     make signoff-releases-1-0-1-1    # releases 1.0 and 1.1; RELEASE=1 runs 1.1's with --release
 
 `make signoff` builds release 1.0's synthesis and floorplan stages (the frozen
 start of release 1.2) and release 1.1's patched RTL, then release 1.2 to GDS in
 `build/recovery/`, then signs it off beside every own check of release 1.2 with
 its negative case, then breaks its power down against sign-off's figure, and
-fails if any of them fails. `make signoff-releases-1-0-1-1` rebuilds release
+fails if any of them fails. In a clean folder the own checks also build release
+1.0 to its final netlist, which the four-state check's negative case reads (A3:
+2 h 27 min to release 1.2's GDS, sign-off 38 min beside the own checks, release
+1.0's build 1 h 23 min of them, 4 h 10 min in all; release 1.1's database,
+which the clock means' negative case now builds, took 18 min more). With the goals open, RELEASE=1 fails by design;
+the release run was made without it. `make signoff-releases-1-0-1-1` rebuilds release
 1.0 to GDS (its ECO stage included) with release 1.1's synthesis beside it,
 then signs off release 1.0 beside release 1.1's ECO stage, then signs off
 release 1.1, in the same way. Each stage keeps a stamp of the content of its
@@ -225,7 +274,13 @@ Closed:
   HOME gave SIGNOFF PASS for release 1.0 and, under `--release`, for release
   1.1, with every own check, in 2 h 59 min on 15 cores.
 
-- Release 1.2 tools and flow (not released): the power breakdown by group
+- Release 1.2's release run A3 (runs/r12_recovery.rst, excerpts
+  runs/r12_a3_signoff_excerpts.txt): SIGNOFF OPEN with only the power and area
+  goals open, every own check passed with its negative case (the clock
+  means' negative case on a rerun after a fix of its rule), hold buffers 42%
+  fewer (target met), setup, hold, clock, slew and DRC misses of run A2 mended
+  by the leaf split, the V1 keep-outs and the setup repair by faster twins.
+- Release 1.2 tools and flow: the power breakdown by group
   with its check against sign-off's power_mw (run D1: 89.567 against 89.662
   mW for release 1.1, 0.11% apart, all of it from sign-off's own copy of the
   memory Liberty), the clock mean check against release 1.1 with its negative
@@ -241,28 +296,24 @@ Closed:
 
 Open:
 
-- Release 1.2 is not signed off, and its release run has not been made. Run
-  A2 of commit 2ba2f68's flow (runs/r12_recovery.rst, pictures
-  runs/r12_a2_final.png and runs/r12_a2_clock_tree.png) gave SIGNOFF FAIL with
-  25 checks passed and every own check passing with its negative case. Against
-  release 1.1: 1,946 hold buffers (42% fewer, target met), standard-cell power
-  23.220 mW (5.7% lower, 10% needed), cell area 6,120.6 um2 (4.1% lower, 5%
-  needed), every clock's mean within 1.5 ps of release 1.1's, same ports,
-  pins and outline. Open, each in signoff/pending with its figure: setup -11.3
-  ps at SS (the downsized weak drivers move by 10 to 20 ps each time the ECO
-  stage routes every net again), hclk's clock-pin slew 73 ps at TT (the routed
-  match chose a BUFx6f root with no slew bound), two V1.S.2 DRC markers not
-  analysed, the power and area goals, and the record. The budget in
-  doc/recovery.rst reached 1.70 of the 2.46 mW before the first run, since the
-  clock network, half the standard-cell power, is bound by the 2 ps limit on
-  the mean arrival and the 80 ps skew limit. A2's timing views differ from
-  release 1.1's in every port group by more than 1 ps (up to +153 ps on
-  `eq_data` clock-to-output at SS), with identical ports and LEF
-  (build/views/release_1_2_against_1_1.txt). The rebuild of releases 1.0 and
-  1.1 from an empty build folder against R2's databases has not been run in
-  this work; eco.tcl now takes its input database and parasitics from optional
-  settings whose defaults are release 1.0's, and release 1.0's ECO stage was
-  not run again after that change.
+- Release 1.2 is not signed off on its power and area targets after three
+  attempts (A1, A2, A3): standard-cell power 23.23 mW (5.6% lower, 10% needed),
+  power_mw 88.275 (at most 87.200), cell area 6,116.9 um2 (4.2% lower, 5%
+  needed), each in signoff/pending. The clock network draws half the
+  standard-cell power and is bound by the 2 ps limit on the means and the 80
+  ps skew, and the register clock pins cannot change within the frozen RTL
+  (doc/recovery.rst, Results). core_clk's mean is 0.1 ps inside the 2 ps bound
+  at SS. The setup repair's hold floor of 10 ps covers a cell of up to 33 ps at
+  FF and does not scale with the cell's delay; slower cells rest on the stage's
+  hold checks. The V1 keep-outs cover the clock gates only, where A2's markers
+  were. A3's timing views differ from release 1.1's in every port group by more
+  than 1 ps (up to +230 ps on `hrdata` and +180 ps on `eq_data` clock-to-output
+  at SS), with identical ports and LEF (build/views/release_1_2_against_1_1.txt,
+  doc/integration.rst).
+- The release run of release 1.2 did not pass as a make target: its clock
+  means' negative case could not run in the clean folder (fixed in the rule,
+  rerun by itself). A release run of the fixed commit is still to be made; it
+  builds release 1.1 as well, about 20 minutes more.
 
 - The ECO route releases held nets only where the router's own rule check on
   the spliced DEF finds a violation with a new wire; the router does not keep
