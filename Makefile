@@ -40,7 +40,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYERS PLACE_DENSITY TIMING_DR
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place ci cases ci-flow check-floorplan check-floorplan-negative early clean-flow signoff \
-  signoff-release-1-0 signoff-releases-1-0-1-1 FORCE
+  signoff-release-1-0 signoff-releases-1-0-1-1 signoff-release-1-2-rebuild FORCE
 
 all: place
 
@@ -54,6 +54,7 @@ include tests/scan.mk
 include tests/tap_zero.mk
 include eco/tap_zero/eco.mk
 include flow/recovery_release.mk
+include eco/release_1_3/release.mk
 
 # STAGE STAMPS
 # A stage's stamp holds the hashes of its scripts and input files and the values of the settings
@@ -174,6 +175,9 @@ ci:
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/ci-tap-zero -j $(THREADS)
 	$(MAKE) check-tap-zero-negative check-tap-zero-mutants check-tap-zero-mutants-negative
 	signoff run $(RECOVERY_SIGNOFF) --only lock,design,bench --out build/signoff/ci-recovery -j $(THREADS)
+	$(MAKE) release-1-3-rtl
+	signoff run $(R13_SIGNOFF) --only lock,design,bench --out build/signoff/ci-release-1-3 -j $(THREADS)
+	$(MAKE) check-release-1-3-negative
 	python3 model/test_model.py
 	$(MAKE) check-lms-widths check-lms-widths-negative check-four-state check-four-state-negative
 	$(MAKE) ci-flow
@@ -330,9 +334,15 @@ signoff-releases-1-0-1-1:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff-releases-1-0-1-1: releases 1.0 and 1.1 signed off, every own check passed"
 
-# Release 1.2, the current release: the patched RTL and release 1.0's floorplan stages, the flow
-# of release 1.2 to GDS, then its sign-off beside every own check. RELEASE = 1 adds --release.
+# Release 1.3, the current release: its patched RTL and release 1.0's floorplan stages, release
+# 1.2's flow to GDS, then its sign-off beside every own check. RELEASE = 1 adds --release.
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory release-1-3
+	$(MAKE) --no-print-directory signoff-release-1-3
+
+# Release 1.2 in the same way, from release 1.1's patched RTL
+signoff-release-1-2-rebuild:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory recovery
 	$(MAKE) --no-print-directory signoff-release-1-2

@@ -1,9 +1,11 @@
 # RELEASE 1.2: POWER AND AREA RECOVERY
 # Release 1.1's patched RTL placed and routed again with release 1.0's floorplan, pins and
 # stages, in a folder of its own. Read by the Makefile when RECOVERY = 1, after the settings of
-# release 1.0, so that a setting set here wins (doc/recovery.rst derives each value).
-RECOVERY_BUILD   := build/recovery
-RECOVERY_RTL_DIR := build/eco_tap_zero/rtl
+# release 1.0, so that a setting set here wins (doc/recovery.rst derives each value). Release
+# 1.3 runs the same flow on its own RTL copy in its own folder, named by RECOVERY_DIR and
+# RECOVERY_RTL (flow/recovery_release.mk).
+RECOVERY_BUILD   := $(or $(RECOVERY_DIR),build/recovery)
+RECOVERY_RTL_DIR := $(or $(RECOVERY_RTL),build/eco_tap_zero/rtl)
 
 # CLOCK TREE STAGE
 # The listed memories hang one tree level higher, leaves with few registers take a smaller

@@ -2,7 +2,13 @@
 # Release 1.1's patched RTL placed and routed again in build/recovery, with release 1.0's stages
 # and the settings and steps of flow/recovery.mk (doc/recovery.rst). Release 1.0's floorplan
 # stages give the pin-placed start that the frozen check compares with.
+# Release 1.3 runs the same flow and sign-off on its own RTL copy, with its own folders and
+# configuration: eco/release_1_3/release.mk sets the names below on make's command line.
 RECOVERY_DIR           := build/recovery
+RECOVERY_NAME          := release_1_2
+RECOVERY_DESIGN        := $(ECO_DESIGN)
+RECOVERY_RTL           := $(ECO_RTL)
+RECOVERY_MORE_CHECKS   :=
 RECOVERY_SIGNOFF       := signoff/merseburg_eqt_recovery.toml
 RECOVERY_SIGNOFF_OUT   := build/signoff/merseburg_eqt_recovery
 RECOVERY_SIGNOFF_FLAGS ?= $(if $(filter 1,$(RELEASE)),--release)
@@ -11,8 +17,9 @@ RECOVERY_REPORTS       := build/power_reports
 .PHONY: recovery signoff-release-1-2 check-recovery-floorplan check-recovery-floorplan-negative \
   check-recovery-four-state recovery-breakdown release-1-1-breakdown
 
-recovery: $(BUILD)/2_3_pins.odb $(ECO_DESIGN)
-	$(MAKE) --no-print-directory RECOVERY=1 $(RECOVERY_DIR)/final.gds
+recovery: $(BUILD)/2_3_pins.odb $(RECOVERY_DESIGN)
+	$(MAKE) --no-print-directory RECOVERY=1 RECOVERY_DIR=$(RECOVERY_DIR) RECOVERY_RTL=$(RECOVERY_RTL) \
+	  $(RECOVERY_DIR)/final.gds
 
 # The clock means of release 1.0's tree stage, which release 1.2's tree stage matches
 # (flow/recovery.mk). Written from release 1.0's database and committed.
@@ -33,11 +40,11 @@ check-recovery-floorplan-negative: $(RECOVERY_DIR)/final.odb
 	! $(PYTHON_ODB) scripts/check_floorplan.py --floorplan $(RECOVERY_DIR)/2_floorplan.odb \
 	  --placed $(RECOVERY_DIR)/spoiled.odb --settings flow/settings.mk --synchronizers $(RECOVERY_DIR)/synchronizers.txt
 
-$(ECO_FOUR_DIR)/release_1_2/netlist.v: $(RECOVERY_DIR)/final.v
+$(ECO_FOUR_DIR)/$(RECOVERY_NAME)/netlist.v: $(RECOVERY_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-check-recovery-four-state: $(ECO_FOUR_DIR)/release_1_2/four_state.vvp
+check-recovery-four-state: $(ECO_FOUR_DIR)/$(RECOVERY_NAME)/four_state.vvp
 	vvp -n $<
 
 # BREAKDOWNS
@@ -57,8 +64,8 @@ release-1-1-breakdown: $(ECO_DIR)/final.gds $(ECO_DESIGN)
 
 recovery-breakdown: $(RECOVERY_DIR)/final.odb
 	$(MAKE) --no-print-directory power-breakdown POWER_DB=$(RECOVERY_DIR)/final.odb POWER_SIGNOFF=$(RECOVERY_SIGNOFF_OUT) \
-	  POWER_REPORT=$(RECOVERY_REPORTS)/release_1_2
-	$(PYTHON_ODB) scripts/hold_buffers.py $(RECOVERY_DIR)/final.odb | tee $(RECOVERY_REPORTS)/release_1_2/hold_buffers.txt
+	  POWER_REPORT=$(RECOVERY_REPORTS)/$(RECOVERY_NAME)
+	$(PYTHON_ODB) scripts/hold_buffers.py $(RECOVERY_DIR)/final.odb | tee $(RECOVERY_REPORTS)/$(RECOVERY_NAME)/hold_buffers.txt
 
 # SIGN-OFF OF RELEASE 1.2
 # The sign-off run beside every own check with its negative case, as for release 1.1, with the
@@ -70,9 +77,10 @@ RECOVERY_CHECK_SETTINGS := REPORT_DB=$(RECOVERY_DIR)/final.odb REPORT_SPEF=$(REC
 RECOVERY_OWN_CHECKS := check-scan-shift check-scan-shift-negative check-recovery-four-state \
   check-tap-zero-four-state-negative check-gray check-gray-negative check-clocks check-clocks-negative \
   check-utilization check-utilization-negative check-ingress check-ingress-negative \
-  check-recovery-floorplan check-recovery-floorplan-negative check-clock-means check-clock-means-negative
+  check-recovery-floorplan check-recovery-floorplan-negative check-clock-means check-clock-means-negative \
+  $(RECOVERY_MORE_CHECKS)
 
-signoff-release-1-2: $(RECOVERY_DIR)/final.gds $(ECO_DESIGN) $(BUILD)/2_3_pins.odb
+signoff-release-1-2: $(RECOVERY_DIR)/final.gds $(RECOVERY_DESIGN) $(BUILD)/2_3_pins.odb
 	@mkdir -p $(dir $(RECOVERY_SIGNOFF_OUT)) $(RECOVERY_REPORTS)
 	@failed=""; \
 	{ signoff run $(RECOVERY_SIGNOFF) $(RECOVERY_SIGNOFF_FLAGS) --out $(RECOVERY_SIGNOFF_OUT) -j $(THREADS) \
@@ -86,8 +94,8 @@ signoff-release-1-2: $(RECOVERY_DIR)/final.gds $(ECO_DESIGN) $(BUILD)/2_3_pins.o
 	$(MAKE) --no-print-directory recovery-breakdown || failed="$$failed recovery-breakdown"; \
 	$(MAKE) --no-print-directory power-breakdown-negative POWER_DB=$(RECOVERY_DIR)/final.odb \
 	  POWER_SIGNOFF=$(RECOVERY_SIGNOFF_OUT) || failed="$$failed power-breakdown-negative"; \
-	if [ -n "$$failed" ]; then echo "release 1.2: failed:$$failed" >&2; exit 1; fi; \
-	echo "release 1.2: every own check passed; sign-off: $$(grep '^SIGNOFF' $(RECOVERY_SIGNOFF_OUT).log | tail -1)"
+	if [ -n "$$failed" ]; then echo "$(RECOVERY_NAME): failed:$$failed" >&2; exit 1; fi; \
+	echo "$(RECOVERY_NAME): every own check passed; sign-off: $$(grep '^SIGNOFF' $(RECOVERY_SIGNOFF_OUT).log | tail -1)"
 
 # HAND-OFF VIEWS
 # make views writes the views of release 1.2, the current release. Against release 1.1's, the

@@ -17,12 +17,16 @@ TAP_ZERO_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 
 .PHONY: check-tap-zero-negative check-tap-zero-mutants check-tap-zero-mutants-negative
 
+# $(call tap_zero_bench,RTL FILES,BENCH FILE) builds a bench at $@; release 1.3's negative case
+# uses it too (eco/release_1_3/release.mk).
+tap_zero_bench = @mkdir -p $(@D); \
+  verilator --binary -j $(TAP_ZERO_THREADS) $(TAP_ZERO_VERILATOR_FLAGS) \
+  --top-module merseburg_eqt_tb -Mdir $(@D)/obj -o ../bench \
+  $(TAP_ZERO_MODELS) $(1) $(2) > $(@D)/build.log 2>&1 \
+  || { grep -B2 -A6 '%Error' $(@D)/build.log | head -60; exit 1; }
+
 $(TAP_ZERO_BENCH)/release_1_0/bench: tb/merseburg_eqt_tb.sv $(TAP_ZERO_RTL) $(TAP_ZERO_MODELS)
-	@mkdir -p $(@D)
-	verilator --binary -j $(TAP_ZERO_THREADS) $(TAP_ZERO_VERILATOR_FLAGS) \
-	  --top-module merseburg_eqt_tb -Mdir $(@D)/obj -o ../bench \
-	  $(TAP_ZERO_MODELS) $(TAP_ZERO_RTL) tb/merseburg_eqt_tb.sv > $(@D)/build.log 2>&1 \
-	  || { grep -B2 -A6 '%Error' $(@D)/build.log | head -60; exit 1; }
+	$(call tap_zero_bench,$(TAP_ZERO_RTL),tb/merseburg_eqt_tb.sv)
 
 # The run must end in the bench's own verdict, BENCH FAIL, and every failure it counts must
 # be a report of tap_data while tap_valid is low. The bench prints 80 failures at most, and
