@@ -180,7 +180,8 @@ core cycles. ``eq_data`` and ``eq_marker`` are 0 when ``eq_valid`` is 0.
 Ingress latency is measured for the last lane of a group, from the ``lane_clkN``
 edge that launches its word at the PHY to the ``core_clk`` edge at which the
 aligned word appears at ``eq_data``. It is at most 12 ns while locked. Just
-after lock is regained following an overflow, a lane may still hold a backlog,
+after lock is taken following an overflow or a search restart, a lane may still
+hold a backlog,
 which the search drains at one word per cycle, and the first aligned words then
 take longer.
 
@@ -209,7 +210,10 @@ The distance of a grant is ``d = E - Eg``, reduced modulo 250,000 into
 Grants queue in arrival order, eight at most. The MAC must issue grants in the
 order of their starts. A grant that arrives while eight are queued flushes the
 queue: the new grant and all eight queued ones are dropped (with any tap set that
-is being offered for them, which is not counted in ``TAP_LATE``) and
+is being offered for them, which is not counted in ``TAP_LATE``; ``tap_valid``
+may stay high for one cycle after the flushing grant's cycle, with the set that
+was offered or with the oldest dropped grant's set, whose offer can begin then,
+and a ``tap_ready`` in that cycle takes it) and
 ``STICKY.GRANT_OVERFLOW`` is set.
 
 In each cycle the oldest queued grant is checked, in this order, before the
@@ -251,23 +255,30 @@ Sample ``n`` of a window (0 to 16,383) is sample ``n mod 32`` of aligned word
 Decoder stream
 --------------
 
-Each training grant that is taken (queued, or dropped by an overflow) gets the
-next value of a 5-bit sequence counter, which core reset clears to 0. The block keeps
-a table of outstanding tags: the entry of ``grant_tag`` holds that sequence number.
-The MAC must not reuse a tag until the decoder has sent that tag's window.
+Each training grant that is taken (queued, or dropped by an overflow; a rejected
+grant gets none) gets the next value of a 5-bit sequence counter, which core
+reset clears to 0. The block keeps a table of outstanding tags: the entry of
+``grant_tag`` holds that sequence number. The MAC must not reuse a tag until the
+decoder has sent that tag's window.
 
 The decoder sends one window for each training grant, in grant order: 256 words
 (0 to 255) on ``dec_data``, ``dec_last`` with word 255, and the grant's tag on
 ``dec_tag``, which is read with word 0. Bit ``n mod 64`` of word ``n / 64`` is the corrected
-bit of symbol ``n``. ``dec_ready`` is 1 whenever the core is out of reset.
+bit of symbol ``n``. ``dec_ready`` is 1 whenever the core is out of
+reset, from the third edge after ``core_rst_n`` rises, so the first word can be
+taken at the fourth.
 
 When a window's first word arrives:
 
-- The target bank is the bank that is CAPTURED with the same tag, if any.
+- The window's sequence number is the table entry of ``dec_tag``. The target
+  bank is the bank that is CAPTURED with the same tag and sequence number, if
+  any, so after a tag is reused the window belongs to its newest grant.
 - Every other CAPTURED bank whose sequence number is earlier than the window's
-  (the table entry of ``dec_tag``, compared modulo 32) is freed, since its window
-  can no longer come. It counts in ``BANK_DROPS``. A tag with no table entry frees
-  nothing.
+  (compared modulo 32) is freed, since its window can no longer come. It counts
+  in ``BANK_DROPS``. A tag with no table entry frees nothing.
+
+Releases 1.0 to 1.2 differ here: they match the target on the tag alone, and
+take bank 0 when both banks match.
 
 Words 0 to 255 are written into the target bank's decoder memory. When
 ``dec_last`` comes with word 255, the target bank becomes READY. A window without
@@ -277,10 +288,14 @@ A window whose ``dec_last`` comes before word 255 ends there. One without
 ``dec_last`` on word 255 is read on, and discarded, up to and including the next
 ``dec_last``. Both are discarded, and the target bank is freed (``BANK_DROPS``).
 Every discarded window, including one without a target bank, counts in
-``WINDOWS_DISCARDED``. The tag's table entry is cleared when its window ends.
+``WINDOWS_DISCARDED``: one without a target bank at its first word, a short
+window at its ``dec_last``, and a long window at word 255, where it also frees
+its target bank (not at the final ``dec_last``). The tag's table entry is
+cleared when its window ends.
 
-A CAPTURED bank that waits more than ``16 * DEC_TIMEOUT`` core cycles is freed
-(``BANK_DROPS``). ``DEC_TIMEOUT`` = 0 turns the timeout off.
+A bank whose window has not ended ``16 * DEC_TIMEOUT`` core cycles after it
+became CAPTURED is freed (``BANK_DROPS``), also while its window arrives, and
+that window is then discarded. ``DEC_TIMEOUT`` = 0 turns the timeout off.
 
 After a core reset the sink discards words up to and including the first word
 with ``dec_last``, so it never starts in the middle of a window. These words are
@@ -299,9 +314,13 @@ two replays (the cycles in which their first symbols enter the filter), and hold
 at 65,535.
 
 The result depends only on the window's samples and bits, the start taps and the
-registers, and is the same at every ``W``. With ``x[n]`` the samples
-(``x[n]`` = 0 for ``n`` < 0), ``b[n]`` the bits, ``A`` = ``AMPLITUDE`` (unsigned),
-``D`` = ``LMS_CONFIG.CURSOR_DELAY`` and ``s`` = 8 + ``LMS_CONFIG.STEP``:
+registers, and is the same at every ``W``. ``AMPLITUDE`` and ``LMS_CONFIG`` are
+taken in the cycle in which the window's first symbol enters the filter, also
+for a window accepted one ahead. A later write applies from the next window
+(releases 1.0 to 1.2 take ``CURSOR_DELAY`` in that cycle, ``AMPLITUDE`` a cycle
+later and ``STEP`` at the end of block 0). With ``x[n]`` the samples (``x[n]`` =
+0 for ``n`` < 0), ``b[n]`` the bits, ``A`` = ``AMPLITUDE`` (unsigned), ``D`` =
+``LMS_CONFIG.CURSOR_DELAY`` and ``s`` = 8 + ``LMS_CONFIG.STEP``:
 
 - Block ``j`` holds symbols ``64j`` to ``64j+63`` (``j`` = 0 to 255) and is
   filtered with the tap set ``P[j]``.
@@ -364,9 +383,9 @@ when the grant's window opens (``d`` >= ``-tol``) is withdrawn, since the set
 would then meet the wrong burst. A withdrawn offer, and a set that could not be
 offered before the window opened, counts in ``TAP_LATE``. A grant that is paired
 or retired in its first cycle as the oldest grant, before any offer, is not
-counted. A set that has counted in ``TAP_LATE`` is never offered, even if the
-window closes again (for example after ``TOLERANCE`` is lowered). A grant that arrives
-while its ONU's window is being replayed gets the cached (older) taps.
+counted. A grant that a flush drops in the cycle of its first check is not
+counted either. A set that has counted in ``TAP_LATE`` is never offered, even if the
+window closes again (for example after ``TOLERANCE`` is lowered).
 
 ``tap_data`` is 0 in every core cycle in which ``tap_valid`` is 0, so the taps are
 seen only while a set is offered. This holds however the offer ends: taken,
@@ -506,7 +525,7 @@ Registers
      - ``TAP_CMD``
      - RW
      - 0
-     - write: [7:0] ONU, [9:8] op (0 read, 1 commit, 2 invalidate); read: [7:0] last ONU, [31] its valid bit
+     - write: [7:0] ONU, [9:8] op (0 read, 1 commit, 2 invalidate); read: [7:0] last ONU, [31] its valid bit as that command found or left it
 
 Bank states in ``STATUS``: 0 FREE, 1 CAPTURING, 2 CAPTURED, 3 READY,
 4 REPLAYING. Counters (WC) are 16 bits and wrap. A read leaves them unchanged,
@@ -549,8 +568,9 @@ two edges are ignored. ``test_mode`` bypasses the synchronizers.
 While the core is in reset, ``eq_valid``, ``tap_valid`` and ``dec_ready`` are
 0, grants are ignored, and every AHB transfer gets an ERROR response. The hclk
 side learns of a core reset, and of its end, through a two-stage synchronizer,
-so a transfer that starts within four ``hclk`` cycles of either edge of
-``core_rst_n`` may get either response. While ``hresetn`` is low ``hreadyout``
+so a transfer that is in flight at either edge of ``core_rst_n``, or starts
+within four ``hclk`` cycles of it, may get either response, and a write in it may
+or may not be made. While ``hresetn`` is low ``hreadyout``
 is 1 and transfers are ignored, as are transfers in the two ``hclk`` cycles after
 it rises. While a lane is in reset its words are dropped and no overflow is
 flagged.
