@@ -527,3 +527,66 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
        make target failed on one own negative case that found no release
        1.1 database (rule fixed, rerun alone); a release run of the fixed
        commit is open
+
+Review of release 1.3
+---------------------
+
+Release 1.3 mends two faults of release 1.2 at the ports, found after its
+layout, and goes through release 1.2's flow again (eco/release_1_3/README.rst).
+Runs are named as in runs/r13_mends.rst (K).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - RM1
+     - A tag is reused legally after its window has passed while a bank still
+       waits CAPTURED with it: the older window had no ``dec_last`` and its
+       rest swallowed the next window, or it came while its bank was
+       CAPTURING. The sink matched the target on the tag alone and took bank
+       0, so the newer grant's window trained the older ONU's samples into the
+       older ONU's entry, and the newer bank waited for a timeout.
+     - serious
+     - The target is the CAPTURED bank with the window's tag and sequence
+       number (the tag's table entry); the older bank, with an earlier number,
+       is freed by the sequence drop.
+     - the bench's decoder run, groups "reused tag after a window without
+       dec_last" and "reused tag after a window during capture"; their failure
+       on release 1.2's RTL (``make check-release-1-3-negative``, in CI)
+     - pass on release 1.3 (K1); 4 and 3 failures on release 1.2's RTL, and
+       none elsewhere (K1)
+   * - RM2
+     - The target's check while its words arrive compared the tag alone, so a
+       target freed and taken again with the same tag would have been written
+       on.
+     - minor
+     - The check compares the bank's sequence number with the one recorded at
+       the window's first word as well.
+     - no bench case: the bank can be taken again with the same tag during
+       the window only if the MAC reuses the tag before the window has been
+       sent, which the interface forbids; the change guards against it
+     - not run
+   * - RM3
+     - ``LMS_CONFIG`` written while a window's first block is filtered gave the
+       recurrence of the new ``STEP`` with the old ``CURSOR_DELAY``, a setting
+       that was never programmed: the engine took ``CURSOR_DELAY`` at the
+       first symbol, ``AMPLITUDE`` a cycle later and ``STEP`` at the end of
+       block 0.
+     - moderate
+     - The engine copies ``AMPLITUDE`` and ``STEP`` in the cycle in which the
+       window's first symbol enters the filter, the cycle that takes
+       ``CURSOR_DELAY``, and the filter and the tap update load them from that
+       copy; the interface specification, Retraining, says so.
+     - the bench's lms run, groups "LMS_CONFIG written 8, 24 and 40 cycles
+       after the last word", judged against the model with both old and both
+       new fields; their failure on release 1.2's RTL; the LMS width
+       comparison on release 1.3's engine
+     - pass on release 1.3, each window with the old fields (K1); one failure
+       in each group on release 1.2's RTL, each the new ``STEP`` with the old
+       ``CURSOR_DELAY`` (K1); widths 1 to 3: 90 passed (K1)

@@ -98,30 +98,35 @@ signoff-release-1-2: $(RECOVERY_DIR)/final.gds $(RECOVERY_DESIGN) $(BUILD)/2_3_p
 	echo "$(RECOVERY_NAME): every own check passed; sign-off: $$(grep '^SIGNOFF' $(RECOVERY_SIGNOFF_OUT).log | tail -1)"
 
 # HAND-OFF VIEWS
-# make views writes the views of release 1.2, the current release. Against release 1.1's, the
-# netlist ports and the LEF must be identical, and every timing table that moves by more than
-# 1 ps is listed, since a new place and route moves them all a little (doc/integration.rst).
-# The negative case moves one tap_data pin of release 1.2's LEF by a track, which must fail.
-.PHONY: views check-recovery-views check-recovery-views-negative
+# recovery-views writes the views of release 1.2, or of release 1.3 with its names (make views,
+# eco/release_1_3/release.mk). Against release 1.1's, the netlist ports and the LEF must be
+# identical, and every timing table that moves by more than 1 ps is listed, since a new place
+# and route moves them all a little (doc/integration.rst). The negative case moves one tap_data
+# pin of the release's LEF by a track, which must fail.
+RECOVERY_VIEWS := build/views/$(RECOVERY_NAME)
 
-views:
-	$(MAKE) --no-print-directory release-views VIEWS=build/views/release_1_2 VIEWS_DB=$(RECOVERY_DIR)/final.odb \
+.PHONY: recovery-views views-release-1-2 check-recovery-views check-recovery-views-negative
+
+recovery-views:
+	$(MAKE) --no-print-directory release-views VIEWS=$(RECOVERY_VIEWS) VIEWS_DB=$(RECOVERY_DIR)/final.odb \
 	  VIEWS_SPEF=$(RECOVERY_DIR)/final.spef VIEWS_GDS=$(RECOVERY_DIR)/final.gds
+
+views-release-1-2: recovery-views
 
 RECOVERY_VIEWS_COMPARE := python3 scripts/compare_views.py --top $(TOP) --allow-changed '*' --tolerance-ps 1.0 --load-ff 5
 
 check-recovery-views:
-	$(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 build/views/release_1_2 --report build/views/release_1_2_against_1_1.txt
+	$(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 $(RECOVERY_VIEWS) --report $(RECOVERY_VIEWS)_against_1_1.txt
 
 check-recovery-views-negative:
-	rm -rf build/views/release_1_2_spoiled
-	cp -a build/views/release_1_2 build/views/release_1_2_spoiled
+	rm -rf $(RECOVERY_VIEWS)_spoiled
+	cp -a $(RECOVERY_VIEWS) $(RECOVERY_VIEWS)_spoiled
 	python3 -c "import re, sys; path = sys.argv[1]; text = open(path).read(); \
 	  start = text.index('PIN tap_data[0]'); end = text.index(' RECT ', start) + 1; \
 	  line_end = text.index(';', end); numbers = text[end + 4:line_end].split(); \
 	  moved = [f'{float(value) + 0.144:.3f}' if i % 2 == 0 else value for i, value in enumerate(numbers)]; \
 	  open(path, 'w').write(text[:end + 4] + ' ' + ' '.join(moved) + ' ' + text[line_end:])" \
-	  build/views/release_1_2_spoiled/$(TOP).lef
-	! $(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 build/views/release_1_2_spoiled > build/views/recovery_negative.txt
-	grep '^FAIL' build/views/recovery_negative.txt | sed 's/^/negative case, failure intended: /'
-	grep -q '^FAIL LEF pin shapes .*tap_data\[0\]' build/views/recovery_negative.txt
+	  $(RECOVERY_VIEWS)_spoiled/$(TOP).lef
+	! $(RECOVERY_VIEWS_COMPARE) build/views/release_1_1 $(RECOVERY_VIEWS)_spoiled > $(RECOVERY_VIEWS)_negative.txt
+	grep '^FAIL' $(RECOVERY_VIEWS)_negative.txt | sed 's/^/negative case, failure intended: /'
+	grep -q '^FAIL LEF pin shapes .*tap_data\[0\]' $(RECOVERY_VIEWS)_negative.txt

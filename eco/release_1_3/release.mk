@@ -71,3 +71,14 @@ check-release-1-3-lms-widths: $(R13_DIR)/patched
 
 check-release-1-3-lms-widths-negative: $(R13_DIR)/patched
 	$(MAKE) --no-print-directory check-lms-widths-negative $(R13_LMS)
+
+# HAND-OFF VIEWS
+# make views writes release 1.3's views in build/views/release_1_3, and make
+# check-release-1-3-views compares them with release 1.1's (flow/recovery_release.mk).
+.PHONY: views check-release-1-3-views
+
+views: $(R13_DESIGN)
+	$(MAKE) --no-print-directory recovery-views $(RELEASE_1_3)
+
+check-release-1-3-views:
+	$(MAKE) --no-print-directory check-recovery-views check-recovery-views-negative $(RELEASE_1_3)
