@@ -15,6 +15,8 @@ check_setup -unconstrained_endpoints -no_clock -loops
 # CORE SIZE
 # Cells of the netlist plus macros at the target utilization, 1.4 times wider than tall. The
 # width snaps to 0.432 um (site and M5 pitch) and the height to 2.16 um (eight rows and M4 pitch).
+# A later release that must keep release 1.0's outline names its core's width and height in
+# CORE_SIZE_UM instead (flow/recovery.mk).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,9 +24,15 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
+if {[info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne ""} {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+  puts [format "floorplan: core size fixed, utilization %.1f%%" \
+    [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+} else {
+  set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / 0.432) * 0.432}]
+  set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

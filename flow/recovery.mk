@@ -7,6 +7,13 @@
 RECOVERY_BUILD   := $(or $(RECOVERY_DIR),build/recovery)
 RECOVERY_RTL_DIR := $(or $(RECOVERY_RTL),build/eco_tap_zero/rtl)
 
+# FLOORPLAN
+# Release 1.0's core, 216.0 x 155.52 um in a die of 220.32 x 159.84 um, whatever the netlist's
+# area: release 1.3's mends grew the netlist enough for the utilization rule to give a core one
+# site wider, and its first release run failed the frozen outline and pins (runs/r13_mends.rst).
+CORE_SIZE_UM := 216.000 155.520
+export CORE_SIZE_UM
+
 # CLOCK TREE STAGE
 # The listed memories hang one tree level higher, leaves with few registers take a smaller
 # buffer and leaves with a register file a larger one, and the chains are restitched by clock
