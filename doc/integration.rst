@@ -644,3 +644,27 @@ path (117 to 168 ps): the registers of ``hrdata[7]``, ``[24]``, ``[25]``,
 ``[26]`` and ``[31]`` sit at the south-east end of the hclk tree behind a buffer
 of their own (the leaf split), so hclk's port skew at SS is 45.9 ps against
 200 ps. A chip must take release 1.2's own views.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's RTL with two mends at the ports (Merseburg-EQT
+interface specification, sections Decoder stream and Retraining), placed and
+routed again by release 1.2's flow:
+
+- A decoder window trains the CAPTURED bank with its tag and its sequence
+  number, the tag's table entry. After the MAC has legally reused a tag, the
+  window of the newest grant with that tag trains that grant's bank, and a
+  bank left CAPTURED with the same tag and an earlier number (after a window
+  without ``dec_last``, or after a window that came while its bank was
+  CAPTURING) is freed and counts in ``BANK_DROPS``. Releases 1.0 to 1.2 trained
+  the older bank against the newer window's bits and wrote the older ONU's
+  entry.
+- A window takes ``AMPLITUDE`` and both ``LMS_CONFIG`` fields in the cycle in
+  which its first symbol enters the filter, also when it was accepted one
+  ahead, so software that writes ``LMS_CONFIG`` while windows run gets, for each
+  window, the recurrence of either the old or the new value. Releases 1.0 to 1.2
+  could give the new ``STEP`` with the old ``CURSOR_DELAY``.
+
+The ports, pin shapes and order, die and core are release 1.0's, as for
+release 1.2 (sign-off's frozen check).

@@ -1,0 +1,100 @@
+Release 1.3 runs: the two mends
+===============================
+
+Release 1.3 is release 1.2's RTL with the mends of eco/release_1_3/rtl.patch
+(doc/design_review.rst, RM1 to RM3), placed and routed by release 1.2's flow.
+K1 is the function work on the patched copy; K2 is release 1.3's release run.
+
+K1: the mends and the bench's groups of them
+--------------------------------------------
+
+Made on this machine on the RTL and bench of commit 6859870, from build/r13work
+copies and then from ``make release-1-3-rtl``.
+
+- Release 1.3's bench (Verilator, the options of sign-off's bench build, seed 1):
+  all twelve runs pass on the patched RTL. The decoder run's two new groups
+  pass with 24 checks each; every window of the lms run's three new groups
+  used the old ``LMS_CONFIG`` (the writes, started 8, 24 and 40 core cycles
+  after the last decoder word, landed after the window's first symbol had
+  entered the filter), and the write-back matched the bench's model with both
+  old fields. The decoder run ends at 139 us of simulated time (watchdog now
+  220 us) and the lms run at 198 us (watchdog now 280 us).
+- The same bench on release 1.2's RTL (``make check-release-1-3-negative``):
+  the decoder run fails 7 checks, all in the two reused-tag groups: the
+  window of the reused tag wrote no entry for its ONU (bank 0, with the older
+  window's samples, was trained instead), the newer bank stayed CAPTURED,
+  the older ONU's entry was written, and ``BANK_DROPS`` was one short in the
+  first group. The lms run fails one check in each of its three groups; each
+  write-back is the recurrence with the new ``STEP`` and the old
+  ``CURSOR_DELAY``. No other group fails in either run.
+- ``signoff run signoff/merseburg_eqt_release_1_3.toml --only
+  lock,design,bench,mutants,coverage``: SIGNOFF PARTIAL with all five passed;
+  bench 20 of 20 items in 122 s; coverage 97.34% of lines and 97.20% of
+  branches; mutants 30 of 30 and 20 of 20 in control (15 set aside by rule and
+  redrawn). Sign-off's design check allows twelve bench runs, so the groups of
+  the mends run inside the decoder and lms runs rather than in runs of their
+  own.
+- ``make check-release-1-3-lms-widths`` and its negative target: release 1.3's
+  engine at widths 1, 2 and 3 against the reference model, 90 passed, 0
+  failed; the negative target fails as intended.
+
+K2: the first release run, commit 14e424d
+-----------------------------------------
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in a clean clone of 14e424d
+with an empty HOME, 8 threads and 14 in the ECO stage. Its build folder started
+empty at 10:41, when ``make eco-tap-zero`` (release 1.0's flow and release 1.1's
+ECO stage, for the negative cases of two own checks) was started there at
+commit 46c7b72, whose release 1.0 and 1.1 inputs are the same. Release 1.3's
+flow (``make release-1-3``, at 6859870, whose flow inputs are 14e424d's) ran
+beside it from 10:49; release 1.0's run was ended after its detailed route,
+when the two routes would have overlapped in memory, and the sign-off target
+built the rest of it in its own loop. ``make signoff`` at 14e424d started at
+13:13 and found release 1.3's layout up to date.
+
+- Stage ends: synthesis 10:49, placement 10:54, tree stage 10:57, tree-stage
+  match 11:10, downsizing 11:16, shift stage 11:17, global route 11:29
+  (overflow 0), detailed route 12:03 (0 violations; held 1 min at its start
+  while release 1.0's route ended), routed match and downsizing 12:12, first
+  ECO repair 12:38, second 13:04, Vt step 13:11, final and GDS 13:13 (2 h 24
+  min, on a machine shared with release 1.0's run until 11:31 and a CI
+  rehearsal until 11:28).
+- Floorplan: cells and macros 18,012.1 um2 against release 1.0's 17,980.8. The
+  flow derived the core from the utilization rule, as release 1.0's did, and
+  it came out one site wider: 216.432 x 155.52 um in a die of 220.752 x 159.84
+  um.
+- Tree-stage match against release 1.0's tree stage, ps at SS / TT / FF:
+  core_clk +1.8 / +0.9 / +0.5, lane clocks within 0.8 after the match, hclk
+  +6.9 / +4.4 / +3.2 (no pair of sizes came within 1 ps; the leaf split put 2
+  buffers on 42 hclk leaves). Routed match against release 1.1's final means:
+  core_clk -0.2 / -0.8 / -1.0, lane_clk0 -0.3 / -0.4 / -0.6, lane_clk2 -0.3 /
+  -0.7 / -0.9, lane_clk1 and lane_clk3 within 0.4, hclk +0.4 / -0.1 / -0.4; 16
+  tree cells resized. Downsizing 6,221.2 to 6,085.7 um2 after the tree and
+  6,171.5 to 6,133.6 um2 (1,207 cells) at the routed parasitics; 319 shift
+  hold buffers; 3,439 V1 keep-outs over 181 clock gates.
+- ECO stage: first repair 166 cells added, 115 resized or moved, setup at SS
+  -8.2 to -9.9 ps once routed again, hold at FF -1.0 to +3.7 ps; second repair
+  16 added, 10 resized or moved, setup -9.9 to -1.1 ps, hold +4.5 ps; 0
+  violations after each route.
+- Vt step: **no cell was swapped**. Of 5,963 candidates, all went back to LVT:
+  one endpoint, ``u_burst_sequencer.queue[0][145]$_DFF_P_/D``, under the 15 ps
+  guard before the swaps at 14.3949 ps, read 14.3934 ps after them, 1.6 fs
+  below its floor and past the step's 1 fs tolerance; its path held no
+  swapped cell, so the ten revert rounds found nothing to revert, and the step
+  then reverted the whole batch (read from a copy of the step with the misses
+  printed, on the run's 5_3_1_eco.odb). The repair by faster twins then took
+  6 cells to SLVT, setup -1.1 to +4.4 ps. Release 1.3 so has release 1.0's Vt
+  mix (LVT 40,093, RVT 2,225, SLVT 211).
+- Sign-off: **SIGNOFF FAIL**, 27 passed; failed: frozen and goals; not
+  applicable: antenna, rebuilt, levels, faults, record (the run wrote release
+  1.3's rows of its clone's runs/signoff.csv, which were not kept). Frozen:
+  ports and pin order unchanged, but the outline (core and die one site
+  wider) and 483 pins moved by that site. Goals: die_area_um2 35,285 against
+  at most 35,216, and the pending power and area goals (power_mw 88.367,
+  standard-cell power 23.323 mW, cell_area_um2 6,165.3). Everything else
+  passed: setup +4.4 ps at SS, hold +4.6 ps at FF (shift; func +4.9 ps), clock-pin
+  slew 56.1 ps at TT, core_clk insertion 271.3 ps mean at SS with 69.6 ps of
+  skew, hclk port skew 16.5 ps, DRC with 258 rules, LVS, routing (0
+  violations), equivalence, rtl, gate-level simulation (24 of 24), bench,
+  mutants 30 of 30 and 20 of 20, coverage 97.34% / 97.20%, IR 2.105% on VDD,
+  power 88.37 mW.

@@ -16,7 +16,21 @@ in which `tap_valid` is low. It is release 1.0 with a functional ECO on release
 no start cell. Release 1.0 stays buildable, and `make signoff-releases-1-0-1-1`
 rebuilds and signs off both.
 
-Release 1.2 is the current design: release 1.1's patched RTL placed and
+Release 1.3 is the current RTL: release 1.2's RTL with two mends at the ports
+(eco/release_1_3/README.rst). A decoder window now trains the CAPTURED bank
+with its tag and its sequence number, so a legally reused tag no longer trains
+a bank left waiting by an older window, and a window takes `AMPLITUDE` and both
+`LMS_CONFIG` fields in the cycle in which its first symbol enters the filter.
+It is placed and routed again by release 1.2's flow, and `make signoff`
+rebuilds and signs it off. **Release 1.3 has no signed-off layout yet**: its
+first release run K2 (commit 14e424d) passed every check but two, since the
+flow sized the core from the netlist's area, which the mends grew, and gave a
+core and die one site wider than release 1.0's (sign-off's frozen outline and
+pins, and the die area goal). The flow now keeps release 1.0's core whatever
+the netlist (commit 70e6bfa), and the release run of that commit, K3, had not
+finished when this was written (runs/r13_mends.rst).
+
+Release 1.2 is the last released layout: release 1.1's patched RTL placed and
 routed again for less power and cell area, with the same function, ports, pins,
 pin order and outline, and each clock's mean arrival held within 2 ps of
 release 1.1's (doc/recovery.rst, runs/r12_recovery.rst). Its flow restitches
@@ -28,7 +42,10 @@ twins of the same footprint. **Release 1.2 is not signed off on its power and
 area targets**: its release run ends SIGNOFF OPEN with every other check
 passed and only the three goals open (signoff/pending); one own check's
 negative case could not run in that clean folder and was rerun alone after a
-fix (below). `make signoff` rebuilds and signs off release 1.2.
+fix (below). `make signoff-release-1-2-rebuild` rebuilds and signs off release
+1.2.
+
+![routed layout of release 1.3, run K2](runs/r13_k2_final.png)
 
 ![routed layout of release 1.2](runs/r12_a3_final.png)
 
@@ -38,8 +55,9 @@ fix (below). `make signoff` rebuilds and signs off release 1.2.
 
 ![core clock tree](runs/clock_tree.png)
 
-The first picture is release 1.2's routed and filled design (run A3); the
-others are the routed and filled design of release 1.1 (run Z4), the east
+The first picture is release 1.3's routed and filled design of run K2, whose
+core is one site wider than release 1.0's; the second is release 1.2's (run
+A3); the others are the routed and filled design of release 1.1 (run Z4), the east
 edge with the ECO's cells (orange) and routes (blue), and the core_clk tree of
 release 1.0 (run P6), which the ECO left as it was. The floorplan has the
 register files in the west band, the two sample banks as mirrored pairs of
@@ -47,6 +65,25 @@ macro columns with the LMS logic between them, and the tap-cache and decoder
 columns in the east.
 
 ## Targets and results
+
+**Release 1.3** has not been signed off. Its RTL and bench are those of commit
+6859870 (eco/release_1_3/rtl.patch on release 1.2's RTL). On this machine its
+bench passes all twelve runs on the patched RTL, fails on release 1.2's RTL in
+the groups of the two mends and nowhere else (`make
+check-release-1-3-negative`), and sign-off's function checks pass: bench 20 of
+20, coverage 97.34% of lines and 97.20% of branches, mutants 30 of 30 and 20
+of 20 in control (run K1). Its first release run K2, `make signoff
+RECOVERY_SIGNOFF_FLAGS=--record` in a clean clone of 14e424d, gave SIGNOFF FAIL
+with 27 passed and two failed: frozen (core and die 0.432 um wider, 483 pins
+moved by that) and goals (die area 35,285 um2 against at most 35,216, besides
+release 1.2's pending power and area goals). Its other figures: setup +4.4 ps
+at SS, hold +4.6 ps at FF, clock-pin slew 56.1 ps at TT, core_clk skew 69.6 ps
+at SS, DRC, LVS, routing, equivalence, rtl and gate-level simulation clean,
+power_mw 88.367, standard-cell power 23.323 mW, cell area 6,165.3 um2. Its Vt
+step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
+1.0's mix. Commit 70e6bfa keeps release 1.0's core in the flow; its release
+run K3 was still running when this was written, and release 1.3 stays open
+until it passes.
 
 **Release 1.2** is the flow of commit 03a9c18; later commits add records only.
 Its release run A3, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` in a clean
@@ -149,28 +186,36 @@ then `make eco-tap-zero-rtl`, `signoff run signoff/merseburg_eqt_tap_zero.toml
 --only lock,design,bench` on the patched RTL and the same for release 1.2's
 `signoff/merseburg_eqt_recovery.toml`, the expected failure of
 release 1.1's bench on release 1.0's RTL and the nine mutants of the tap port
-gate (`make check-tap-zero-mutants`, with its negative case), then the reference model's
+gate (`make check-tap-zero-mutants`, with its negative case), then
+`make release-1-3-rtl`, the same sign-off check for release 1.3's
+`signoff/merseburg_eqt_release_1_3.toml` and the expected failure of release
+1.3's bench on release 1.2's RTL in the groups of the mends alone (`make
+check-release-1-3-negative`), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit 03a9c18 with an empty HOME and an empty build folder
-passed in 19.4 minutes beside release 1.2's release run (001bee0's took 20.5
-minutes on an otherwise idle machine, decbef2's 16.0). The rebuilds and sign-off runs take
+a clean clone of commit 14e424d with an empty HOME and an empty build folder
+passed in 28 minutes beside release 1.3's flow run and release 1.0's rebuild
+(03a9c18's took 19.4 minutes beside release 1.2's release run, 001bee0's 20.5
+minutes on an otherwise idle machine). The rebuilds and sign-off runs take
 hours and are run by hand:
 
-    make signoff                     # release 1.2; RELEASE=1 adds --release, RECOVERY_SIGNOFF_FLAGS=--record renews its rows
+    make signoff                     # release 1.3; RELEASE=1 adds --release, RECOVERY_SIGNOFF_FLAGS=--record renews its rows
+    make signoff-release-1-2-rebuild # release 1.2 in the same way, in build/recovery/
     make signoff-releases-1-0-1-1    # releases 1.0 and 1.1; RELEASE=1 runs 1.1's with --release
 
 `make signoff` builds release 1.0's synthesis and floorplan stages (the frozen
-start of release 1.2) and release 1.1's patched RTL, then release 1.2 to GDS in
-`build/recovery/`, then signs it off beside every own check of release 1.2 with
-its negative case, then breaks its power down against sign-off's figure, and
-fails if any of them fails. In a clean folder the own checks also build release
-1.0 to its final netlist, which the four-state check's negative case reads (A3:
-2 h 27 min to release 1.2's GDS, sign-off 38 min beside the own checks, release
-1.0's build 1 h 23 min of them, 4 h 10 min in all; release 1.1's database,
-which the clock means' negative case now builds, took 18 min more). With the goals open, RELEASE=1 fails by design;
-the release run was made without it. `make signoff-releases-1-0-1-1` rebuilds release
+start of releases 1.2 and 1.3) and release 1.3's patched RTL, then release 1.3
+to GDS in `build/release_1_3/layout/` with release 1.2's flow, then signs it off
+beside every own check of release 1.2, pointed at release 1.3, and the checks of
+the mends, each with its negative case, then breaks its power down against
+sign-off's figure, and fails if any of them fails. In a clean folder the own
+checks also build release 1.0 to its final netlist, which the four-state
+check's negative case reads, and release 1.1's final database, which the clock
+means' negative case spoils (A3, release 1.2's release run: 2 h 27 min to GDS,
+sign-off 38 min beside the own checks, release 1.0's build 1 h 23 min of them).
+With the goals open, RELEASE=1 fails by design; the release runs were made
+without it. `make signoff-releases-1-0-1-1` rebuilds release
 1.0 to GDS (its ECO stage included) with release 1.1's synthesis beside it,
 then signs off release 1.0 beside release 1.1's ECO stage, then signs off
 release 1.1, in the same way. Each stage keeps a stamp of the content of its
@@ -182,13 +227,17 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving its database in `build/flow/` |
+| `make release-1-3-rtl`, `make release-1-3` | release 1.3's patched copy of the RTL and bench with its design file in `build/release_1_3/`, and release 1.2's flow on it to GDS in `build/release_1_3/layout/` (eco/release_1_3/README.rst) |
+| `make signoff-release-1-3` | release 1.3's sign-off beside release 1.2's own checks pointed at it and the checks of the mends, then its power breakdown |
+| `make check-release-1-3-negative` | release 1.3's bench on release 1.2's RTL: its decoder and lms runs must fail in the groups of the mends and nowhere else |
+| `make check-release-1-3-lms-widths` | release 1.3's LMS engine at widths 1 to 3 against the reference model (negative twin: one expected bit flipped) |
 | `make recovery` | release 1.2's flow to GDS in `build/recovery/`, with the settings and steps of `flow/recovery.mk` |
 | `make signoff-release-1-2` | release 1.2's sign-off beside its own checks, then its power breakdown |
 | `make check-clock-means` | each clock's mean arrival at the registers against release 1.1's at SS, TT and FF, within 2 ps (negative twin: release 1.1 with a weak core_clk root buffer) |
 | `make power-breakdown` | power by group, leakage at TT and SS, scan connections and clock gate enables of a final database, from a sign-off power run's activity, checked against its power_mw within 0.2% (negative twin: the workload scaled by 1%); `make release-1-1-breakdown` runs it on release 1.1 |
 | `make clock-match-reference` | writes the tree-stage clock means of release 1.0 that release 1.2's tree stage matches (`flow/clock_match_release_1_0.txt`) |
-| `make check-recovery-views` | release 1.2's views against release 1.1's: ports and LEF identical, every timing table that moves by more than 1 ps listed (negative twin: one LEF pin moved) |
-| `make views` | release 1.2's hand-off views in `build/views/release_1_2/`; `make views-release-1-1` writes release 1.1's in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
+| `make check-release-1-3-views`, `make check-recovery-views` | release 1.3's or release 1.2's views against release 1.1's: ports and LEF identical, every timing table that moves by more than 1 ps listed (negative twin: one LEF pin moved) |
+| `make views` | release 1.3's hand-off views in `build/views/release_1_3/`; `make views-release-1-2` writes release 1.2's in `build/views/release_1_2/`, `make views-release-1-1` writes release 1.1's in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
 | `make check-views` | the late and early twins of the timing models (`VIEWS=` a views folder, release 1.0's by default) timed as a chip reads them: a receiving flop on every clocked output, in OpenSTA at SS, TT and FF, against the block's own arrivals (negative twin: the plain model read as both) |
 | `make check-input-views` | the twins' setup and hold constraints at the inputs (`VIEWS=` as above) read in a top level whose ports wire straight to the block, at SS, TT and FF, against the block's own window at every clocked input (negative twin: the plain model, which leaves out the block's derates) |
 | `make input-views-drivers` | a report, not a check: the twins' and the plain model's input windows against the block's at SS with BUFx2 and BUFx12f in place of the constraints' BUFx4 driving cell |
@@ -221,11 +270,12 @@ committed files.
 | `macros/` | own behavioural models of `fakeram_256x64` and `fakeregfile_64x64` |
 | `tb/` | the self-checking top-level testbench (twelve runs); `TAP_ZERO` adds release 1.1's checks |
 | `eco/tap_zero/` | release 1.1: the RTL patch, the ECO scripts and their make rules |
+| `eco/release_1_3/` | release 1.3: the patch of the mends and the bench's groups of them, the design file writer, the negative case's judge and the make rules |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated cases and the make rules of the own checks |
 | `constraints/` | SDC by mode: `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/` | the flow stages from synthesis to GDS, the hand-off views, and the own checks |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3, the locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes, the ECO notes of release 1.1, the recovery notes of release 1.2 |
 | `runs/` | the run table, run records, layout picture and report excerpts |
 
@@ -293,8 +343,36 @@ Closed:
   up and the restitch took release 1.0's 3,024 hold buffers before the ECO
   stage to 1,899 on run A2; the Vt recovery swapped 7,062 cells with every
   endpoint kept at its guard.
+- Release 1.3's RTL and bench (runs/r13_mends.rst, K1; doc/design_review.rst,
+  RM1 to RM3): a decoder window's target is the CAPTURED bank with its tag and
+  sequence number, and the target's check during the window compares the
+  number too; a window takes `AMPLITUDE` and both `LMS_CONFIG` fields in one
+  cycle. The bench's decoder run holds both triggers of the first fault, each
+  followed by a reused tag, and its lms run three `LMS_CONFIG` writes inside a
+  window's first block, judged against the model with both old and both new
+  fields; on release 1.2's RTL they fail, in those groups alone (`make
+  check-release-1-3-negative`, in CI). The LMS width comparison passes on
+  release 1.3's engine at widths 1 to 3 (90 of 90).
+- Interface specification: release 1.3's two rules, and ten rules that it had
+  left open or stated wrongly (the decoder timeout, when a discarded window
+  counts and frees its target, `dec_ready` after a core reset, sequence
+  numbers of rejected grants, the backlog after a search restart, a flush's
+  last offer cycle and its `TAP_LATE` count, the cache read of an offer
+  during a replay, `TAP_CMD`'s valid bit, and AHB transfers in flight at a
+  core reset's edges).
 
 Open:
+
+- Release 1.3's layout is not signed off. Its first release run K2 failed
+  sign-off's frozen outline and pins and the die area goal, since the flow
+  sized the core from the grown netlist (fixed in 70e6bfa, whose release run K3
+  was running when this was written). In K2 the Vt step swapped no cell: one
+  endpoint under the guard lost 1.6 fs through cells off its path, beyond the
+  step's 1 fs tolerance, so the revert rounds found nothing and the whole batch
+  went back (runs/r13_mends.rst); K3 may meet the same. The release 1.2 goals
+  stay pending for release 1.3 too. The guard of the target's sequence number
+  during a window (RM2) has no bench case, since it needs a tag reused before
+  its window was sent, which the interface forbids.
 
 - Release 1.2 is not signed off on its power and area targets after three
   attempts (A1, A2, A3): standard-cell power 23.23 mW (5.6% lower, 10% needed),
