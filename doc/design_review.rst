@@ -525,8 +525,10 @@ found in the plan before its first run. Runs are named as in runs/r12_recovery.r
      - the release run's record
      - A3's sign-off ends SIGNOFF OPEN with only the three goals open; the
        make target failed on one own negative case that found no release
-       1.1 database (rule fixed, rerun alone); a release run of the fixed
-       commit is open
+       1.1 database (rule fixed, rerun alone); with the fixed rule, release
+       1.3's release run K2 built release 1.1 in its loop and the negative
+       case failed as intended (+28.7 ps) in its clean folder; release 1.2
+       itself was not run again
 
 Review of release 1.3
 ---------------------
@@ -590,3 +592,26 @@ Runs are named as in runs/r13_mends.rst (K).
      - pass on release 1.3, each window with the old fields (K1); one failure
        in each group on release 1.2's RTL, each the new ``STEP`` with the old
        ``CURSOR_DELAY`` (K1); widths 1 to 3: 90 passed (K1)
+   * - RM4
+     - Release 1.2's flow sized the core from the netlist's area at 54%
+       utilization, as release 1.0's does. A mend that adds cells can push the
+       core over a site step, and the outline and every pin on that edge move,
+       so the release is no longer a drop-in replacement.
+     - serious
+     - The flow of releases 1.2 and 1.3 fixes the core at release 1.0's, 216.0
+       x 155.52 um (``CORE_SIZE_UM``); release 1.0's floorplan is unchanged
+       byte for byte.
+     - sign-off's frozen outline and pins, and the die area goal
+     - K2 failed both (core 0.432 um wider, 483 pins moved); K3, with the
+       fix, was running at the time of writing
+   * - RM5
+     - The Vt step's revert rounds look for swapped cells on the nets of a
+       missed endpoint's path and its registers' clock nets only, with a
+       tolerance of 1 fs. A loss of a few fs that reaches an endpoint through
+       the clock tree or other off-path loads is never found, and the step then
+       reverts every candidate.
+     - moderate
+     - none yet: a tolerance above the timer's noise, or a search by halves
+       as the step already does for slew and capacitance, would serve.
+     - the Vt step's report
+     - open: K2 swapped no cell (one endpoint 1.6 fs below its floor)

@@ -474,8 +474,10 @@ and so did the breakdown and its negative case. The rule now names release
 1.1's database and parasitics as prerequisites (tests/clock_means.mk). Once
 release 1.1 had been rebuilt in the same clone (below), the negative case was
 run again there with the fixed rule, and failed on core_clk as intended (+28.7
-ps at SS against the 2 ps limit). A release run of the fixed commit, in which
-the whole target passes, has not been made.
+ps at SS against the 2 ps limit). Release 1.2 was not run again. The same
+loop with the fixed rule ran in release 1.3's first release run (K2 in
+r13_mends.rst), which built release 1.1 in its clean folder, and the negative
+case failed there as intended.
 
 Rebuild of releases 1.0 and 1.1 from the empty build folder of the same clone:
 release 1.1's four-state negative case reads release 1.0's final netlist, so

@@ -98,3 +98,17 @@ built the rest of it in its own loop. ``make signoff`` at 14e424d started at
   violations), equivalence, rtl, gate-level simulation (24 of 24), bench,
   mutants 30 of 30 and 20 of 20, coverage 97.34% / 97.20%, IR 2.105% on VDD,
   power 88.37 mW.
+
+Own checks of K2, in the sign-off target's loop: scan shift through all 13
+chains (6,897 scan flops), four-state reset run on the final netlist, release
+1.0's netlist failing the four-state run on ``tap_data`` alone as intended,
+Gray buses, utilization (56.57%, SLVT 0.50%), ingress latency, floorplan and
+scan targets (0 failures) and clock means against release 1.1 passed, each
+with its negative case. Clock means, ps at SS / TT / FF: core_clk +0.2 / -0.4
+/ -0.7, lane_clk0 -0.3 / -0.5 / -0.6, lane_clk1 within 0.4, lane_clk2 -0.4 /
+-0.8 / -1.0, lane_clk3 within 0.2, hclk +0.5 / -0.0 / -0.4. **The clock check
+failed**: core_clk from 254.9 to 335.0 ps at SS, a skew of 80.1 ps against the
+plan's 80 (TT 65.3 ps, FF 57.9 ps; lane clocks at most 104.7 ps and 29.3 ps).
+The latest sink is the read clock of ``g_lane[3]``'s register file, behind
+the leaf buffer ``clkbuf_core_leaf_9`` (BUFx16f); this check counts memory
+clock pins, which sign-off's clock check (69.6 ps of skew) does not.

@@ -170,6 +170,18 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 42,155 placed, 6,117 um2
+   * - K2 (release 1.3, first release run)
+     - clean clone of 14e424d, empty build folder and HOME
+     - ``make signoff RECOVERY_SIGNOFF_FLAGS=--record``: SIGNOFF FAIL (frozen
+       outline and pins, die area goal; the core came out one site wider),
+       27 passed; own checks passed but check-clocks (core_clk skew 80.1 ps
+       at SS, with memory clock pins)
+     - +4.4 at SS (sign-off)
+     - lane and hclk paths all positive; clock-pin slew 56.1 ps at TT
+     - +4.9 (func FF), +4.6 (shift FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 42,529 placed, 6,165 um2
 
 Function runs
 -------------
@@ -227,6 +239,14 @@ Function runs
      - pass; latest within 4.7 ps after the block's, earliest from 25.1 ps
        before to 1.7 ps after; the plain model fails, up to 21.9 ps early for
        setup and 317 ps late for hold (z_tap_zero.rst)
+   * - K1
+     - release 1.3's mends and the bench's groups of them on commit 6859870:
+       the twelve runs, the groups on release 1.2's RTL, ``signoff run
+       --only lock,design,bench,mutants,coverage`` and the LMS width
+       comparison on release 1.3's engine
+     - pass; the groups fail on release 1.2's RTL in those groups alone (7
+       and 3 failures); coverage 97.34% lines, 97.20% branches; mutants 30
+       of 30, control 20 of 20; widths 90 of 90 (r13_mends.rst)
    * - V3
      - both releases' databases rebuilt by ``make eco-tap-zero`` on commit
        c9daea3 (77.5 min), then ``make check-input-views``, its negative
@@ -239,7 +259,8 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
+K1 and K2 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
+r13_k2_clock_tree.png show K2. D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
 excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
 r12_a2_clock_tree.png show A2; A3's excerpts are r12_a3_signoff_excerpts.txt,
 and r12_a3_final.png and r12_a3_clock_tree.png show it). R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in

@@ -79,7 +79,11 @@ moved by that) and goals (die area 35,285 um2 against at most 35,216, besides
 release 1.2's pending power and area goals). Its other figures: setup +4.4 ps
 at SS, hold +4.6 ps at FF, clock-pin slew 56.1 ps at TT, core_clk skew 69.6 ps
 at SS, DRC, LVS, routing, equivalence, rtl and gate-level simulation clean,
-power_mw 88.367, standard-cell power 23.323 mW, cell area 6,165.3 um2. Its Vt
+power_mw 88.367, standard-cell power 23.323 mW, cell area 6,165.3 um2. Of the
+own checks, all passed with their negative cases (clock means within 1.0 ps
+of release 1.1's) but one: `make check-clocks`, which counts memory clock
+pins, read a core_clk skew of 80.1 ps at SS against 80 (a register file's read
+clock at 335.0 ps). Its Vt
 step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
 1.0's mix. Commit 70e6bfa keeps release 1.0's core in the flow; its release
 run K3 was still running when this was written, and release 1.3 stays open
@@ -97,7 +101,8 @@ negative case but one: the clock means' negative case found no release 1.1
 database in the clean folder, since its rule named none, and so the make
 target failed after 4 h 10 min. The rule now names it; rerun in the same clone
 once release 1.1 had been rebuilt there, the negative case failed as intended.
-A release run of the fixed commit has not been made. Against release 1.1
+Release 1.2 was not run again; the fixed rule passed in release 1.3's first
+release run (K2), which builds release 1.1 in its loop. Against release 1.1
 (runs/r12_recovery.rst, A3):
 
 | figure | release 1.1 | release 1.2 (A3) | target |
@@ -194,10 +199,10 @@ check-release-1-3-negative`), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit 14e424d with an empty HOME and an empty build folder
-passed in 28 minutes beside release 1.3's flow run and release 1.0's rebuild
-(03a9c18's took 19.4 minutes beside release 1.2's release run, 001bee0's 20.5
-minutes on an otherwise idle machine). The rebuilds and sign-off runs take
+a clean clone of commit b8d9460 with an empty HOME and an empty build folder
+passed in 19 minutes at the lowest priority beside release 1.3's second release
+run (14e424d's took 28 minutes beside release 1.3's first flow run, 03a9c18's
+19.4 minutes beside release 1.2's release run). The rebuilds and sign-off runs take
 hours and are run by hand:
 
     make signoff                     # release 1.3; RELEASE=1 adds --release, RECOVERY_SIGNOFF_FLAGS=--record renews its rows
@@ -369,7 +374,9 @@ Open:
   was running when this was written). In K2 the Vt step swapped no cell: one
   endpoint under the guard lost 1.6 fs through cells off its path, beyond the
   step's 1 fs tolerance, so the revert rounds found nothing and the whole batch
-  went back (runs/r13_mends.rst); K3 may meet the same. The release 1.2 goals
+  went back (runs/r13_mends.rst); K3 may meet the same. K2's core_clk skew,
+  memory clock pins included, was 80.1 ps at SS against 80 (`make
+  check-clocks`); K3 may meet that too. The release 1.2 goals
   stay pending for release 1.3 too. The guard of the target's sequence number
   during a window (RM2) has no bench case, since it needs a tag reused before
   its window was sent, which the interface forbids.
@@ -390,8 +397,9 @@ Open:
   doc/integration.rst).
 - The release run of release 1.2 did not pass as a make target: its clock
   means' negative case could not run in the clean folder (fixed in the rule,
-  rerun by itself). A release run of the fixed commit is still to be made; it
-  builds release 1.1 as well, about 20 minutes more.
+  rerun by itself). Release 1.2 was not run again; release 1.3's release run
+  K2, whose loop has the same checks, built release 1.1 there and the negative
+  case failed as intended.
 
 - The ECO route releases held nets only where the router's own rule check on
   the spliced DEF finds a violation with a new wire; the router does not keep
