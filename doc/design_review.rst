@@ -603,7 +603,8 @@ Runs are named as in runs/r13_mends.rst (K).
        byte for byte.
      - sign-off's frozen outline and pins, and the die area goal
      - K2 failed both (core 0.432 um wider, 483 pins moved); K3, with the
-       fix, was running at the time of writing
+       fix, has release 1.0's core and die, but its run ended before
+       sign-off
    * - RM5
      - The Vt step's revert rounds look for swapped cells on the nets of a
        missed endpoint's path and its registers' clock nets only, with a
@@ -615,3 +616,16 @@ Runs are named as in runs/r13_mends.rst (K).
        as the step already does for slew and capacitance, would serve.
      - the Vt step's report
      - open: K2 swapped no cell (one endpoint 1.6 fs below its floor)
+   * - RM6
+     - The routed clock match sizes the root and the last level of each tree
+       as wholes, and at the sizes it finds each level is at its least delay.
+       A clock that comes out of the route later than release 1.1's mean can
+       only be made later still, and the ECO stage adds a few tenths of a ps.
+     - serious
+     - none yet: a tree stage that aims a few ps early, so that the routed
+       match only slows, and single-cell steps on the last level for the
+       last fraction of a ps.
+     - ``make check-clock-means``, and the routed match's report
+     - open: K3's routed match left core_clk at +2.8 ps and hclk at +3.6 ps
+       at SS (limit 2); from the tree stage to the route core_clk moved by
+       +4.8 ps in K3 and -2.0 ps in K2

@@ -112,3 +112,47 @@ plan's 80 (TT 65.3 ps, FF 57.9 ps; lane clocks at most 104.7 ps and 29.3 ps).
 The latest sink is the read clock of ``g_lane[3]``'s register file, behind
 the leaf buffer ``clkbuf_core_leaf_9`` (BUFx16f); this check counts memory
 clock pins, which sign-off's clock check (69.6 ps of skew) does not.
+
+A probe on K2's final database with its SPEF (no route), resizing the leaf
+buffer of the latest sink, ``clkbuf_core_leaf_9``, and reading ``make
+check-clocks`` again: core_clk skew at SS 82.3 ps with BUFx24, 80.7 ps with
+BUFx12f and 88.4 ps with BUFx10, against 80.1 ps with the flow's BUFx16f, so the
+leaf's size is not where the skew can be won. Hanging the register files'
+read clocks one tree level up, as the flow does for the SRAMs, is the mend to
+try; it changes the tree stage and has not been tried.
+
+K3: the release run of commit 70e6bfa (not finished)
+----------------------------------------------------
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in a clean clone of 70e6bfa
+with an empty HOME, started 13:39 on an empty build folder. Release 1.0's
+final database and release 1.1's, which only the negative cases of two own
+checks read, were then copied in from K2's folder (built there this session
+from the same inputs; the copy left K3's own files in place, and make found
+them up to date by their content stamps). The session's stop ended the run in
+its ECO stage, so K3 has no sign-off.
+
+- Floorplan: release 1.0's core, 216.0 x 155.52 um in a die of 220.32 x
+  159.84 um, utilization 53.6% at the floorplan; release 1.0's floorplan
+  database in the same clone was identical byte for byte to K2's.
+- Tree stage: the leaf split added no buffer (42 hclk leaves); the tree-stage
+  match left core_clk at -0.6 / -1.3 / -1.5 ps and hclk at +12.1 / +8.0 / +5.9
+  ps against release 1.0's tree stage. Downsizing 6,233.7 to 6,095.0 um2; global
+  route overflow 0; detailed route 0 violations.
+- **Routed match, against release 1.1's final means, ps at SS / TT / FF:
+  core_clk +4.2 / +3.5 / +3.5 before and +2.8 / +2.2 / +2.2 after (root BUFx12f,
+  taps BUFx16f), hclk +3.6 / +1.6 / +0.7 before and after**; the lane clocks
+  within 1.5. Both stay outside the 2 ps limit of the clock means check at SS,
+  so K3 would have failed that check unless the ECO stage's routes moved them
+  back (A3's moved core_clk by +0.4 ps). Downsizing at the routed parasitics
+  6,183.7 to 6,147.6 um2; 3,401 V1 keep-outs over 179 clock gates.
+
+Both clocks are too late, and the match's knobs only slow a clock here: each
+level's mean is least at the sizes chosen, and a larger root or tap is slower,
+since its input loads the level above (probe on K3's routed database, with a
+copy of the match that also tries the neighbouring size on single cells of the
+last level: lane_clk1 went from -0.8 to 0.0 ps and lane_clk3 from -2.7 to -0.1
+ps, but no single cell of core_clk or hclk made either faster). From the tree
+stage to the routed database core_clk moved by +4.8 ps in K3 and -2.0 ps in K2,
+so a tree stage that aims a few ps early, leaving the routed match only slowing
+to do, is the mend to try next.

@@ -182,6 +182,18 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 42,529 placed, 6,165 um2
+   * - K3 (release 1.3, second release run)
+     - clean clone of 70e6bfa, empty HOME; releases 1.0 and 1.1 copied in
+       from K2's folder
+     - ended in the ECO stage by the session's stop; no sign-off. Routed
+       clock match: core_clk +2.8 ps and hclk +3.6 ps against release 1.1's
+       means at SS (limit 2)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations (first route)
+     - 6,148 um2 before the ECO stage
 
 Function runs
 -------------
@@ -259,7 +271,7 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-K1 and K2 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
+K1, K2 and K3 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
 r13_k2_clock_tree.png show K2. D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
 excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
 r12_a2_clock_tree.png show A2; A3's excerpts are r12_a3_signoff_excerpts.txt,
