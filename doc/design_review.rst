@@ -603,8 +603,8 @@ Runs are named as in runs/r13_mends.rst (K).
        byte for byte.
      - sign-off's frozen outline and pins, and the die area goal
      - K2 failed both (core 0.432 um wider, 483 pins moved); K3, with the
-       fix, has release 1.0's core and die, but its run ended before
-       sign-off
+       fix, has release 1.0's core and die, but its run stopped before
+       sign-off (RM7)
    * - RM5
      - The Vt step's revert rounds look for swapped cells on the nets of a
        missed endpoint's path and its registers' clock nets only, with a
@@ -629,3 +629,12 @@ Runs are named as in runs/r13_mends.rst (K).
      - open: K3's routed match left core_clk at +2.8 ps and hclk at +3.6 ps
        at SS (limit 2); from the tree stage to the route core_clk moved by
        +4.8 ps in K3 and -2.0 ps in K2
+   * - RM7
+     - In K3 the ECO stage's second repair, from the first one's routed
+       parasitics, ended at -27.5 ps of setup at SS and left one pin 101 ps
+       past its slew limit; the Vt step's twins mended the setup, and its own
+       check then stopped the flow on the slew.
+     - serious
+     - none yet; the pin and the cause have not been read
+     - the Vt step's check of slew and capacitance, sign-off's electrical check
+     - open: K3 stopped there

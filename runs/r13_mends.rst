@@ -121,16 +121,16 @@ leaf's size is not where the skew can be won. Hanging the register files'
 read clocks one tree level up, as the flow does for the SRAMs, is the mend to
 try; it changes the tree stage and has not been tried.
 
-K3: the release run of commit 70e6bfa (not finished)
-----------------------------------------------------
+K3: the release run of commit 70e6bfa
+-------------------------------------
 
 ``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in a clean clone of 70e6bfa
 with an empty HOME, started 13:39 on an empty build folder. Release 1.0's
 final database and release 1.1's, which only the negative cases of two own
 checks read, were then copied in from K2's folder (built there this session
 from the same inputs; the copy left K3's own files in place, and make found
-them up to date by their content stamps). The session's stop ended the run in
-its ECO stage, so K3 has no sign-off.
+them up to date by their content stamps). The run stopped at 15:59 in its ECO
+stage, on the Vt step's own check, so K3 has no sign-off (2 h 10 min).
 
 - Floorplan: release 1.0's core, 216.0 x 155.52 um in a die of 220.32 x
   159.84 um, utilization 53.6% at the floorplan; release 1.0's floorplan
@@ -146,6 +146,16 @@ its ECO stage, so K3 has no sign-off.
   so K3 would have failed that check unless the ECO stage's routes moved them
   back (A3's moved core_clk by +0.4 ps). Downsizing at the routed parasitics
   6,183.7 to 6,147.6 um2; 3,401 V1 keep-outs over 179 clock gates.
+
+- ECO stage: the first repair ended at -10.4 ps of setup at SS and +3.6 ps of
+  hold at FF once routed again; the second at **-27.5 ps** of setup (its
+  repair found 10 slew violations and resized 8 cells), 0 route violations.
+  The Vt step then swapped 5,187 of 5,192 candidates, none reverted, and its
+  repair by faster twins took 9 cells to SLVT in five rounds, setup -27.5 to
+  +4.0 ps. **Its own check then failed: one pin stood 101 ps past its slew
+  limit** (-0.101 ns of slack before the step, -0.102 after), left by the
+  second ECO repair, and the step stops the flow on any pin over 95% of its
+  limit. Which pin, and why the second repair left it, has not been read.
 
 Both clocks are too late, and the match's knobs only slow a clock here: each
 level's mean is least at the sizes chosen, and a larger root or tap is slower,

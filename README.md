@@ -27,10 +27,11 @@ first release run K2 (commit 14e424d) passed every check but two, since the
 flow sized the core from the netlist's area, which the mends grew, and gave a
 core and die one site wider than release 1.0's (sign-off's frozen outline and
 pins, and the die area goal). The flow now keeps release 1.0's core whatever
-the netlist (commit 70e6bfa). The release run of that commit, K3, was ended in
-its ECO stage by the session's stop, and its routed clock match had left
-core_clk and hclk 2.8 and 3.6 ps later than release 1.1's means at SS, outside
-the 2 ps limit (runs/r13_mends.rst).
+the netlist (commit 70e6bfa). The release run of that commit, K3, stopped in
+its ECO stage on the Vt step's own check (a pin 101 ps past its slew limit
+after the second ECO repair, whose setup ended at -27.5 ps at SS), and its
+routed clock match had left core_clk and hclk 2.8 and 3.6 ps later than
+release 1.1's means at SS, outside the 2 ps limit (runs/r13_mends.rst).
 
 Release 1.2 is the last released layout: release 1.1's patched RTL placed and
 routed again for less power and cell area, with the same function, ports, pins,
@@ -88,9 +89,10 @@ pins, read a core_clk skew of 80.1 ps at SS against 80 (a register file's read
 clock at 335.0 ps). Its Vt
 step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
 1.0's mix. Commit 70e6bfa keeps release 1.0's core in the flow; its release
-run K3 was ended in the ECO stage by the session's stop, after its routed clock
-match had left core_clk at +2.8 ps and hclk at +3.6 ps against release 1.1's
-means at SS (limit 2 ps). Release 1.3 stays open until a release run passes.
+run K3 stopped in the ECO stage on the Vt step's slew check (one pin 101 ps
+past its limit after the second ECO repair), after its routed clock match had
+left core_clk at +2.8 ps and hclk at +3.6 ps against release 1.1's means at SS
+(limit 2 ps). Release 1.3 stays open until a release run passes.
 
 **Release 1.2** is the flow of commit 03a9c18; later commits add records only.
 Its release run A3, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` in a clean
@@ -374,8 +376,9 @@ Open:
 - Release 1.3's layout is not signed off. Its first release run K2 failed
   sign-off's frozen outline and pins and the die area goal, since the flow
   sized the core from the grown netlist (fixed in 70e6bfa). The release run of
-  70e6bfa, K3, was ended in its ECO stage by the session's stop; its routed
-  clock match could not bring core_clk (+2.8 ps at SS) and hclk (+3.6 ps) within
+  70e6bfa, K3, stopped in its ECO stage on the Vt step's check of slew (a pin
+  101 ps past its limit after the second ECO repair, whose setup ended at -27.5
+  ps at SS); its routed clock match could not bring core_clk (+2.8 ps at SS) and hclk (+3.6 ps) within
   the 2 ps of release 1.1's means, since the match's sizes can only slow a
   clock from there. A tree stage that aims early is the mend to try. In K2 the Vt step swapped no cell: one
   endpoint under the guard lost 1.6 fs through cells off its path, beyond the
