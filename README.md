@@ -383,9 +383,9 @@ Open:
   clock from there. A tree stage that aims early is the mend to try. In K2 the Vt step swapped no cell: one
   endpoint under the guard lost 1.6 fs through cells off its path, beyond the
   step's 1 fs tolerance, so the revert rounds found nothing and the whole batch
-  went back (runs/r13_mends.rst); K3 may meet the same. K2's core_clk skew,
+  went back (runs/r13_mends.rst); in K3 it swapped 5,187 cells. K2's core_clk skew,
   memory clock pins included, was 80.1 ps at SS against 80 (`make
-  check-clocks`); K3 may meet that too. The release 1.2 goals
+  check-clocks`); K3 did not get that far. The release 1.2 goals
   stay pending for release 1.3 too. The guard of the target's sequence number
   during a window (RM2) has no bench case, since it needs a tag reused before
   its window was sent, which the interface forbids.
