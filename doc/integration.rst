@@ -666,5 +666,9 @@ routed again by release 1.2's flow:
   window, the recurrence of either the old or the new value. Releases 1.0 to 1.2
   could give the new ``STEP`` with the old ``CURSOR_DELAY``.
 
-The ports, pin shapes and order, die and core are release 1.0's, as for
-release 1.2 (sign-off's frozen check).
+Release 1.3 is meant to keep release 1.0's ports, pin shapes and order, die
+and core, as release 1.2 does, but no layout of it has passed sign-off yet:
+the first release run (K2 in runs/r13_mends.rst) came out one site wider and
+failed the frozen check, the flow now keeps release 1.0's core, and the second
+run stopped in its ECO stage. Until a release run passes, a chip has no views
+of release 1.3 to take.
