@@ -57,42 +57,92 @@ foreach clock $clocks {
 }
 
 # TREE LEVELS
-# A clock's knobs are the buffers that its port drives and the buffers that drive its registers.
-# The core tree's root and taps serve for core_clk.
+# A clock's knobs are the buffers that its port drives (the first level), the buffers that
+# drive its registers (the last level), and each level of buffers between them, counted from
+# the port. The core tree's root and taps are its first and last levels, and its middle levels
+# are the repeaters, centre and quadrant buffers between them. On run K3's routed database of
+# release 1.3, core_clk stayed 2.8 ps late at SS with the first and last levels at their
+# fastest sizes, while the repeater after the root one size smaller made it 3.5 ps earlier,
+# since it loads the root less (runs/r13_mends.rst).
 proc tree_levels {clock} {
-  if {$clock eq "core_clk"} {
-    return [list [get_cells clkbuf_core_root_*] [get_cells clkbuf_core_tap_*]]
-  }
+  set block [ord::get_db_block]
   set first {}
   set last {}
-  set pending [list [[[ord::get_db_block] findBTerm $clock] getNet] 0]
-  while {[llength $pending]} {
-    set pending [lassign $pending net depth]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      if {$depth == 0} {
-        lappend first [$inst getName]
+  set middle {}
+  if {$clock eq "core_clk"} {
+    set first [lmap cell [get_cells clkbuf_core_root_*] {get_full_name $cell}]
+    set last [lmap cell [get_cells clkbuf_core_tap_*] {get_full_name $cell}]
+    set pending {}
+    foreach name $first {
+      lappend pending [[[$block findInst $name] getFirstOutput] getNet] 0
+    }
+    while {[llength $pending]} {
+      set pending [lassign $pending net depth]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $last} continue
+        dict lappend middle $depth [$inst getName]
+        lappend pending [[$inst getFirstOutput] getNet] [expr {$depth + 1}]
       }
-      set output [[$inst getFirstOutput] getNet]
-      foreach load [$output getITerms] {
-        set master [[[$load getInst] getMaster] getName]
-        if {[$load isInputSignal] && ![string match BUF* $master] && ![string match ICG* $master]} {
-          lappend last [$inst getName]
-          break
+    }
+  } else {
+    set all {}
+    set pending [list [[$block findBTerm $clock] getNet] 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net depth]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend all [$inst getName] $depth
+        if {$depth == 0} {
+          lappend first [$inst getName]
         }
+        set output [[$inst getFirstOutput] getNet]
+        foreach load [$output getITerms] {
+          set master [[[$load getInst] getMaster] getName]
+          if {[$load isInputSignal] && ![string match BUF* $master] && ![string match ICG* $master]} {
+            lappend last [$inst getName]
+            break
+          }
+        }
+        lappend pending $output [expr {$depth + 1}]
       }
-      lappend pending $output [expr {$depth + 1}]
+    }
+    foreach {name depth} $all {
+      if {$name ni $first && $name ni $last} {
+        dict lappend middle $depth $name
+      }
     }
   }
-  return [list [get_cells $first] [get_cells [lsort -unique $last]]]
+  set groups {}
+  foreach depth [lsort -integer [dict keys $middle]] {
+    lappend groups [get_cells [lsort -unique [dict get $middle $depth]]]
+  }
+  return [list [get_cells $first] [get_cells [lsort -unique $last]] $groups]
 }
 
 proc set_level {cells master} {
   foreach cell $cells {
     if {[get_property $cell ref_name] ne $master} {
       replace_cell $cell $master
+    }
+  }
+}
+
+# Sizes of every knob: the first and last levels take one master each, a middle level one
+# master or its cells' original ones.
+proc apply_masters {first last middle masters originals} {
+  set_level $first [dict get $masters first]
+  set_level $last [dict get $masters last]
+  for {set index 0} {$index < [llength $middle]} {incr index} {
+    set master [dict get $masters $index]
+    foreach cell [lindex $middle $index] {
+      set target [expr {$master eq "original" ? [dict get $originals [get_full_name $cell]] : $master}]
+      if {[get_property $cell ref_name] ne $target} {
+        replace_cell $cell $target
+      }
     }
   }
 }
@@ -106,48 +156,108 @@ proc worst_difference {clock} {
 }
 
 # MATCHING
-# The last level first, since it moves every register, then the first level with it.
 set original_masters {}
 foreach inst [$block getInsts] {
   dict set original_masters [$inst getName] [[$inst getMaster] getName]
 }
 set sizes $::env(CLOCK_MATCH_SIZES)
 set report [open $reports/clock_match_routed.txt w]
-puts $report [format "%-10s %-12s %-12s %24s %24s %6s" clock "first level" "last level" \
-  "routed before (ps)" "routed after (ps)" cells]
+puts $report [format "%-10s %-12s %-12s %-12s %24s %24s %6s" clock "first level" "last level" \
+  "middle level" "routed before (ps)" "routed after (ps)" cells]
 foreach clock $clocks {
-  lassign [tree_levels $clock] first last
+  lassign [tree_levels $clock] first last middle
   if {![llength $first] || ![llength $last]} {
     error "clock_match_routed: no tree levels found for $clock"
   }
+  # Release 1.2 matched with the first and last levels alone, and rebuilds so.
+  if {!$::env(CLOCK_MATCH_ROUTED_STEPS)} {
+    set middle {}
+  }
+  # A middle level's cells keep their own sizes until one size for all of them does better.
+  set middle_original {}
+  foreach group $middle {
+    foreach cell $group {
+      dict set middle_original [get_full_name $cell] [get_property $cell ref_name]
+    }
+  }
   set before [lmap difference [differences $clock] {format %+.1f $difference}]
-  set best [list [worst_difference $clock] [get_property [lindex $first 0] ref_name] [get_property [lindex $last 0] ref_name]]
-  foreach level {2 1} {
+  # A knob is a level: first, last, or the index of a middle level.
+  set masters [dict create first [get_property [lindex $first 0] ref_name] last [get_property [lindex $last 0] ref_name]]
+  for {set index 0} {$index < [llength $middle]} {incr index} {
+    dict set masters $index original
+  }
+  set best [list [worst_difference $clock] $masters]
+  # The last level first, since it moves every register, then the first level, then each middle
+  # level from the port on, and the first two again with the middle levels' new sizes.
+  set knobs {last first}
+  if {[llength $middle]} {
+    for {set index 0} {$index < [llength $middle]} {incr index} {
+      lappend knobs $index
+    }
+    lappend knobs last first
+  }
+  foreach knob $knobs {
     if {[lindex $best 0] <= $::env(CLOCK_MATCH_ROUTED_TOLERANCE_PS)} break
     foreach master $sizes {
-      lassign $best worst first_master last_master
-      if {$level == 2} {
-        set last_master $master
-      } else {
-        set first_master $master
-      }
-      set_level $first $first_master
-      set_level $last $last_master
+      set trial [dict replace [lindex $best 1] $knob $master]
+      apply_masters $first $last $middle $trial $middle_original
       set worst [worst_difference $clock]
-      puts [format "clock_match_routed: %s %s %s, worst difference %.2f ps" $clock $first_master $last_master $worst]
+      puts [format "clock_match_routed: %s %s, worst difference %.2f ps" $clock \
+        [string map {_ASAP7_75t_L {}} [dict values $trial]] $worst]
       flush stdout
       if {$worst < [lindex $best 0] - 0.05} {
-        set best [list $worst $first_master $last_master]
+        set best [list $worst $trial]
       }
     }
-    lassign $best worst first_master last_master
-    set_level $first $first_master
-    set_level $last $last_master
+    apply_masters $first $last $middle [lindex $best 1] $middle_original
   }
-  lassign $best worst first_master last_master
+  lassign $best worst masters
+  set first_master [dict get $masters first]
+  set last_master [dict get $masters last]
+  set middle_master [join [lmap index [lsort -integer [lrange [dict keys $masters] 2 end]] {
+    string map {_ASAP7_75t_L {}} [dict get $masters $index]
+  }] /]
+  if {$middle_master eq ""} {
+    set middle_master -
+  }
+
+  # FINE STEPS
+  # Whole levels move a clock's mean in steps of a few ps. When they leave it outside the
+  # tolerance, single cells of the last level take a neighbouring size, the step that narrows the
+  # worst difference most first, as long as one narrows it by 0.05 ps. On run K3's routed
+  # database they matched lane_clk1 and lane_clk3, which the two levels had left 0.8 and 2.7 ps
+  # early at SS.
+  set steps 0
+  while {$::env(CLOCK_MATCH_ROUTED_STEPS) && $worst > $::env(CLOCK_MATCH_ROUTED_TOLERANCE_PS) && $steps < 40} {
+    set step {}
+    foreach cell $last {
+      set master [get_property $cell ref_name]
+      set index [lsearch -exact $sizes $master]
+      foreach other [list [lindex $sizes [expr {$index - 1}]] [lindex $sizes [expr {$index + 1}]]] {
+        if {$index < 0 || $other eq "" || $other eq $master} continue
+        replace_cell $cell $other
+        set trial [worst_difference $clock]
+        replace_cell $cell $master
+        if {$trial < $worst - 0.05 && (![llength $step] || $trial < [lindex $step 0])} {
+          set step [list $trial $cell $other]
+        }
+      }
+    }
+    if {![llength $step]} break
+    lassign $step worst cell other
+    replace_cell $cell $other
+    incr steps
+    puts [format "clock_match_routed: %s step %d, %s to %s, worst difference %.2f ps" $clock $steps \
+      [get_full_name $cell] $other $worst]
+    flush stdout
+  }
+  if {$steps} {
+    set last_master "$last_master+$steps"
+  }
   set after [lmap difference [differences $clock] {format %+.1f $difference}]
-  puts $report [format "%-10s %-12s %-12s %24s %24s %6d" $clock [string map {_ASAP7_75t_L {}} $first_master] \
-    [string map {_ASAP7_75t_L {}} $last_master] [join $before /] [join $after /] [expr {[llength $first] + [llength $last]}]]
+  puts $report [format "%-10s %-12s %-12s %-12s %24s %24s %6d" $clock [string map {_ASAP7_75t_L {}} $first_master] \
+    [string map {_ASAP7_75t_L {}} $last_master] $middle_master [join $before /] \
+    [join $after /] [expr {[llength $first] + [llength $last] + [llength [concat {*}$middle]]}]]
 }
 
 # LEGALIZATION AND GUIDES

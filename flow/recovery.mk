@@ -17,8 +17,9 @@ export CORE_SIZE_UM
 # CLOCK TREE STAGE
 # The listed memories hang one tree level higher, leaves with few registers take a smaller
 # buffer and leaves with a register file a larger one, and the chains are restitched by clock
-# leaf before any timing repair.
-MEMORY_CLOCK_EARLY          := *u_sram.u_macro
+# leaf before any timing repair. Release 1.3 adds the register files' read clocks
+# (RECOVERY_MEMORY_CLOCK_MORE), which were core_clk's latest sinks on both of its first layouts.
+MEMORY_CLOCK_EARLY          := $(strip *u_sram.u_macro $(RECOVERY_MEMORY_CLOCK_MORE))
 CORE_TREE_LEAF_SMALL        := BUFx6f_ASAP7_75t_L
 CORE_TREE_LEAF_SMALL_SINKS  := 18
 CORE_TREE_LEAF_MEMORY       := BUFx16f_ASAP7_75t_L
@@ -87,9 +88,13 @@ export RECOVER_SETUP_GUARD_PS RECOVER_SWAP_SLACK_PS RECOVER_REPAIR_TARGET_PS REC
 # The ECO stage then routes every net among V1 keep-outs over the clock gates' own cuts
 # (flow/v1_keepout.py), which come out again after the Vt step: in run A2 two tap-net vias on
 # ICGx8DC CLK pins broke the deck's 23 nm corner rule, which the router's LEF lacks.
+# Release 1.3 (RECOVERY_CLOCK_MATCH_STEPS = 1) also sizes the levels between the first and the
+# last, and then single cells of the last level, where the two levels leave a clock outside
+# the tolerance.
 ECO_INPUT := 5_2_3_keepout
 CLOCK_MATCH_ROUTED_TOLERANCE_PS := 0.5
-export ECO_INPUT CLOCK_MATCH_ROUTED_TOLERANCE_PS
+CLOCK_MATCH_ROUTED_STEPS := $(or $(RECOVERY_CLOCK_MATCH_STEPS),0)
+export ECO_INPUT CLOCK_MATCH_ROUTED_TOLERANCE_PS CLOCK_MATCH_ROUTED_STEPS
 
 define ECO_PRE_STEPS
 $(OPENROAD) -log $(LOGS)/5_2_1_match.log flow/clock_match_routed.tcl
@@ -103,8 +108,21 @@ endef
 # changed, and run A2 ended it at -21.1 ps of setup at SS once everything was routed again. A
 # second repair from the extraction of the first one's full route, which release 1.0's ECO
 # stage read, follows, and the Vt recovery takes its database.
+# Release 1.3 (RECOVERY_ECO_SLEW_ROUNDS) repairs slew and capacitance again after the second
+# repair, from the extraction of its route, and routes only the nets whose pins changed
+# (flow/eco_slew.tcl), since in its run K3 the second repair's new nets, judged without wires,
+# came out up to 10% over the slew limit.
+ECO_SLEW_ROUNDS := $(or $(RECOVERY_ECO_SLEW_ROUNDS),0)
+export ECO_SLEW_ROUNDS
+define ECO_SLEW_STEPS
+mv $@ $(BUILD)/5_3_1_0_eco.odb
+$(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) -log $(LOGS)/5_3_1_slew.log flow/eco_slew.tcl
+flow/check_log.sh $(LOGS)/5_3_1_slew.log 'DRT-1231'
+endef
+
 ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/downsize_routed.tcl \
-  flow/v1_keepout.py flow/vt_recover.tcl
+  flow/v1_keepout.py flow/vt_recover.tcl $(if $(filter-out 0,$(ECO_SLEW_ROUNDS)),flow/eco_slew.tcl)
+
 define ECO_STEPS
 mv $@ $(BUILD)/5_3_0_eco.odb
 mv $(BUILD)/5_3_eco.spef $(BUILD)/5_3_0_eco.spef
@@ -112,7 +130,7 @@ cp $(BUILD)/reports/eco_slack.txt $(BUILD)/reports/eco_slack_first.txt
 ECO_INPUT=5_3_0_eco ECO_SPEF=5_3_0_eco.spef $(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) \
   -log $(LOGS)/5_3_eco_second.log flow/eco.tcl
 flow/check_log.sh $(LOGS)/5_3_eco_second.log
-mv $@ $(BUILD)/5_3_1_eco.odb
+$(if $(filter-out 0,$(ECO_SLEW_ROUNDS)),$(ECO_SLEW_STEPS),mv $@ $(BUILD)/5_3_1_eco.odb)
 $(OPENROAD) -log $(LOGS)/5_3_2_vt.log flow/vt_recover.tcl
 flow/check_log.sh $(LOGS)/5_3_2_vt.log
 mv $@ $(BUILD)/5_3_2_vt.odb
