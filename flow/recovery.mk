@@ -17,9 +17,8 @@ export CORE_SIZE_UM
 # CLOCK TREE STAGE
 # The listed memories hang one tree level higher, leaves with few registers take a smaller
 # buffer and leaves with a register file a larger one, and the chains are restitched by clock
-# leaf before any timing repair. Release 1.3 adds the register files' read clocks
-# (RECOVERY_MEMORY_CLOCK_MORE), which were core_clk's latest sinks on both of its first layouts.
-MEMORY_CLOCK_EARLY          := $(strip *u_sram.u_macro $(RECOVERY_MEMORY_CLOCK_MORE))
+# leaf before any timing repair.
+MEMORY_CLOCK_EARLY          := *u_sram.u_macro
 CORE_TREE_LEAF_SMALL        := BUFx6f_ASAP7_75t_L
 CORE_TREE_LEAF_SMALL_SINKS  := 18
 CORE_TREE_LEAF_MEMORY       := BUFx16f_ASAP7_75t_L

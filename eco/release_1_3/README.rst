@@ -41,13 +41,9 @@ a copy of release 1.1's patched RTL and of the bench in build/release_1_3/.
    * - release.mk
      - make rules of release 1.3, included by the Makefile
 
-Release 1.3's flow is release 1.2's with three settings of its own, which
+Release 1.3's flow is release 1.2's with two settings of its own, which
 release.mk passes to it; release 1.2 builds without them as before:
 
-- ``RECOVERY_MEMORY_CLOCK_MORE``: the register files' read clocks hang one tree
-  level up, as the SRAMs' clocks do, since a register file's read clock was
-  core_clk's latest sink on both of the release's first layouts (80.1 ps of
-  skew at SS in run K2, against the limit of 80).
 - ``RECOVERY_CLOCK_MATCH_STEPS``: the clock match at the routed parasitics also
   sizes each level of buffers between a clock's first and last levels, and then
   single cells of the last level, where those two levels leave a clock outside

@@ -17,7 +17,7 @@ R13_CHECKS    := check-release-1-3-negative check-release-1-3-lms-widths check-r
 RELEASE_1_3 := RECOVERY_DIR=$(R13_LAYOUT) RECOVERY_NAME=release_1_3 RECOVERY_DESIGN=$(R13_DESIGN) \
   RECOVERY_RTL=$(R13_RTL) RECOVERY_SIGNOFF=$(R13_SIGNOFF) \
   RECOVERY_SIGNOFF_OUT=build/signoff/merseburg_eqt_release_1_3 RECOVERY_MORE_CHECKS="$(R13_CHECKS)" \
-  RECOVERY_MEMORY_CLOCK_MORE="*u_regfile.u_macro" RECOVERY_CLOCK_MATCH_STEPS=1 RECOVERY_ECO_SLEW_ROUNDS=3
+  RECOVERY_CLOCK_MATCH_STEPS=1 RECOVERY_ECO_SLEW_ROUNDS=3
 
 .PHONY: release-1-3-rtl release-1-3 signoff-release-1-3 $(R13_CHECKS)
 
