@@ -617,24 +617,64 @@ Runs are named as in runs/r13_mends.rst (K).
      - the Vt step's report
      - open: K2 swapped no cell (one endpoint 1.6 fs below its floor)
    * - RM6
-     - The routed clock match sizes the root and the last level of each tree
-       as wholes, and at the sizes it finds each level is at its least delay.
-       A clock that comes out of the route later than release 1.1's mean can
-       only be made later still, and the ECO stage adds a few tenths of a ps.
+     - The routed clock match sized the root and the last level of each tree
+       as wholes, and at the sizes it found each level was at its least delay.
+       A clock that came out of the route later than release 1.1's mean could
+       only be made later still.
      - serious
-     - none yet: a tree stage that aims a few ps early, so that the routed
-       match only slows, and single-cell steps on the last level for the
-       last fraction of a ps.
+     - The match also sizes each level of buffers between a clock's first and
+       last levels (core_clk's repeater, centre and quadrant buffers), then
+       single cells of the last level (flow/clock_match_routed.tcl, release
+       1.3's setting ``RECOVERY_CLOCK_MATCH_STEPS``, commit 997c674). On K3's
+       routed database one size smaller on the repeater after the root made
+       core_clk 3.5 ps earlier, since its input loads the root less.
      - ``make check-clock-means``, and the routed match's report
-     - open: K3's routed match left core_clk at +2.8 ps and hclk at +3.6 ps
-       at SS (limit 2); from the tree stage to the route core_clk moved by
-       +4.8 ps in K3 and -2.0 ps in K2
+     - on K3's routed database (probe): core_clk +2.8 to +0.7 ps and hclk
+       +3.6 to +1.1 ps at SS, every clock within 1.2 ps at every corner
+       (runs/r13_mends.rst); in a release run: K5
    * - RM7
      - In K3 the ECO stage's second repair, from the first one's routed
-       parasitics, ended at -27.5 ps of setup at SS and left one pin 101 ps
-       past its slew limit; the Vt step's twins mended the setup, and its own
-       check then stopped the flow on the slew.
+       parasitics, left four pins up to 10.1% over the 320 ps slew limit (up to
+       352 ps at clone7626/A): a repair judges the nets it makes by the wire
+       load model, with no wire, so their real slew is first seen in the
+       extraction of the stage's own route, which no repair reads. The Vt
+       step's own check then stopped the flow.
      - serious
-     - none yet; the pin and the cause have not been read
-     - the Vt step's check of slew and capacitance, sign-off's electrical check
-     - open: K3 stopped there
+     - After the second repair, up to three rounds of slew and capacitance
+       repair from the last route's extraction, each routing only the nets
+       whose pins changed and extracting again, until every pin keeps 5% of
+       its limits; the flow stops if a pin is still over a limit
+       (flow/eco_slew.tcl, release 1.3's setting ``RECOVERY_ECO_SLEW_ROUNDS``,
+       commit 997c674).
+     - the round's own report (reports/eco_slew.txt), the Vt step's check of
+       slew and capacitance, sign-off's electrical check
+     - on K3's database (probe): one round, 1 buffer, least slew margin
+       -10.1% to +5.5% of the limit; in a release run: K5
+   * - RM8
+     - For the same reason, the second ECO repair's setup fixes are judged on
+       nets without wires: K3's repair estimated +2.1 ps of setup at SS and
+       its route read -27.5 ps; routing only the touched nets read -41.5 ps
+       (probe), so the loss comes from the repair's own cells, not from
+       routing the other nets again.
+     - moderate
+     - none in the ECO stage, whose script releases 1.0 and 1.1 share. The
+       Vt step's repair by faster twins, which swaps cells without moving a
+       wire and is judged at the extraction, mended K3's loss (-27.5 to +4.0
+       ps). Parasitics estimated from placement for the nets a repair makes
+       would be the mend in the stage itself; untried.
+     - the ECO stage's slack report, the Vt step's report, sign-off's setup
+     - open: the twins are the only repair after the loss
+   * - RM9
+     - The register files' read clocks hang on core_clk leaves and were
+       core_clk's latest sinks on K2 (80.1 ps of skew at SS against 80, the
+       check-clocks miss) and K3 (331.1 ps at the route); resizing the leaf
+       did not help on K2. The registers beside them, on the same and the
+       neighbouring leaves, come within a ps or two of them.
+     - moderate
+     - Tried and withdrawn: hanging them one tree level up, as the SRAMs'
+       clocks are (commit 997c674, run K4), loaded their branch buffers and
+       left their former leaves at the ordinary sizes, so the tree-stage
+       estimate put core_clk's latest register 10.5 ps later (356.8 ps, skew
+       84.0 against 73.5). No mend; the registers' own spread is the bound.
+     - ``make check-clocks`` (skew counting memory clock pins)
+     - open: K3's route read 73.4 ps of skew at SS; K2's final 80.1

@@ -4,10 +4,13 @@
 # wire, and its real slew is first seen when the stage's own route is extracted. In release 1.3's
 # run K3 the second repair found 10 slew violations and inserted 5 buffers; after its route four
 # pins on new and cloned nets stood up to 10% over the 320 ps limit at SS (runs/r13_mends.rst).
-# Each round here repairs from the extraction of the last route, routes only the nets whose pins
-# changed, and extracts again, until every pin keeps 5% of its limits or the rounds run out.
-# A route of the touched nets that stops or leaves violations is made again with every wire
-# removed, as the ECO stage does.
+# While a pin is over a limit at the extraction of the last route, a round repairs from that
+# extraction with the ECO stage's 5% margins, routes only the nets whose pins changed, and
+# extracts again. A pin under its limit is left as it is: in run K5 a round started for pins
+# within 5% of the limit, its route of the touched nets stopped on a pin of an untouched net
+# without an access point (DRT-1231), and a second detailed route in the same session then left
+# 170 violations against the supply rails. A route that stops or leaves violations stops the
+# flow.
 foreach name {SLOW_LIBS FAST_LIBS} {
   set ::env($name) [lmap lib $::env($name) {
     expr {[string match *_SEQ_* [file tail $lib]] ? "$::env(BUILD_DIR)/eco_lib/[file tail $lib]" : $lib}
@@ -49,17 +52,6 @@ proc state {} {
   return $slacks
 }
 
-proc route_all {reports} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $reports/eco_slew_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-}
-
 proc drc_text {reports} {
   set drc [open $reports/eco_slew_drc.rpt]
   set text [read $drc]
@@ -75,7 +67,7 @@ lassign [state] slew capacitance setup hold
 lappend rows [format "%-6s %11.1f%% %11.1f%% %10.1f %10.1f %7s %7s %6s" input [expr {100 * $slew}] \
   [expr {100 * $capacitance}] $setup $hold - - -]
 set round 0
-while {min($slew, $capacitance) < 0.05 && $round < $rounds} {
+while {min($slew, $capacitance) < 0 && $round < $rounds} {
   incr round
   set places {}
   foreach inst [$block getInsts] {
@@ -132,11 +124,7 @@ while {min($slew, $capacitance) < 0.05 && $round < $rounds} {
       odb::dbWire_destroy $wire
     }
   }
-  if {[catch {detailed_route -output_drc $reports/eco_slew_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -verbose 1} message] || [drc_text $reports] ne ""} {
-    puts "ECO_SLEW: the route of the touched nets failed or left violations ($message); every wire is routed again"
-    route_all $reports
-  }
+  detailed_route -output_drc $reports/eco_slew_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   if {[drc_text $reports] ne ""} {
     error "ECO_SLEW: detailed route left [regexp -all -line {^violation type} [drc_text $reports]] violations,\
       see $reports/eco_slew_drc.rpt"

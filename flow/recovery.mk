@@ -108,15 +108,15 @@ endef
 # second repair from the extraction of the first one's full route, which release 1.0's ECO
 # stage read, follows, and the Vt recovery takes its database.
 # Release 1.3 (RECOVERY_ECO_SLEW_ROUNDS) repairs slew and capacitance again after the second
-# repair, from the extraction of its route, and routes only the nets whose pins changed
-# (flow/eco_slew.tcl), since in its run K3 the second repair's new nets, judged without wires,
-# came out up to 10% over the slew limit.
+# repair while a pin is over a limit, from the extraction of its route, and routes only the nets
+# whose pins changed (flow/eco_slew.tcl), since in its run K3 the second repair's new nets,
+# judged without wires, came out up to 10% over the slew limit.
 ECO_SLEW_ROUNDS := $(or $(RECOVERY_ECO_SLEW_ROUNDS),0)
 export ECO_SLEW_ROUNDS
 define ECO_SLEW_STEPS
 mv $@ $(BUILD)/5_3_1_0_eco.odb
 $(subst -threads $(THREADS),-threads $(ECO_THREADS),$(OPENROAD)) -log $(LOGS)/5_3_1_slew.log flow/eco_slew.tcl
-flow/check_log.sh $(LOGS)/5_3_1_slew.log 'DRT-1231'
+flow/check_log.sh $(LOGS)/5_3_1_slew.log
 endef
 
 ECO_STEP_SCRIPTS := flow/clock_match_routed.tcl tests/clock_means_release_1_1.txt flow/downsize_routed.tcl \

@@ -152,10 +152,12 @@ stage, on the Vt step's own check, so K3 has no sign-off (2 h 10 min).
   repair found 10 slew violations and resized 8 cells), 0 route violations.
   The Vt step then swapped 5,187 of 5,192 candidates, none reverted, and its
   repair by faster twins took 9 cells to SLVT in five rounds, setup -27.5 to
-  +4.0 ps. **Its own check then failed: one pin stood 101 ps past its slew
-  limit** (-0.101 ns of slack before the step, -0.102 after), left by the
+  +4.0 ps. **Its own check then failed: pins stood up to 10.1% over their
+  slew limit** (slack -0.101 of the limit before the step, -0.102 after; an
+  earlier version of this record read the figure as 101 ps), left by the
   second ECO repair, and the step stops the flow on any pin over 95% of its
-  limit. Which pin, and why the second repair left it, has not been read.
+  limit. The pins and the cause were read afterwards (probes on K3's
+  databases, below).
 
 Both clocks are too late, and the match's knobs only slow a clock here: each
 level's mean is least at the sizes chosen, and a larger root or tap is slower,
@@ -166,3 +168,97 @@ ps, but no single cell of core_clk or hclk made either faster). From the tree
 stage to the routed database core_clk moved by +4.8 ps in K3 and -2.0 ps in K2,
 so a tree stage that aims a few ps early, leaving the routed match only slowing
 to do, is the mend to try next.
+
+Probes on K3's databases
+------------------------
+
+Made after K3 stopped, on its databases in its own build folder, with copies of
+the stage scripts and the flow's settings (make's environment of release 1.3),
+each in a session of its own at a pinned thread count. None of them wrote a
+database that a later stage of K3 read.
+
+- **Clock tree, by level** (5_2_route.odb with its SPEF, all three corners):
+  core_clk runs root (BUFx16f), a repeater that the tree stage's repair put
+  after the root (BUFx24), 4 centre and 16 quadrant buffers (BUFx24), 30 taps
+  (BUFx16f) and 11 gates, then 52 branch buffers and 438 leaves. With the root
+  at BUFx12f (+2.76 ps at SS), each level one size smaller moved core_clk's
+  mean to: repeater -0.77, centre -2.45, quadrant -2.25, taps +3.68, branches
+  +4.08, leaves +7.51 ps; one size larger made every level later. The
+  trunk's buffers are larger than their loads need, and their input loads
+  the level above, so the earlier match, which sized only the root and the
+  taps, could not make core_clk earlier. hclk's first level (BUFx6f) was
+  fastest among BUFx3 to BUFx24.
+- **Routed match with middle levels** (flow/clock_match_routed.tcl of commit
+  997c674 with its steps on, same database): core_clk +4.2 / +3.5 / +3.5 ps
+  before and **+0.7 / +0.2 / +0.5 after** at SS / TT / FF (root BUFx16f,
+  repeater BUFx16f, taps BUFx16f); hclk +3.6 / +1.6 / +0.7 before and
+  **+1.1 / -0.4 / -1.2** after (two middle levels BUFx12f and two single-leaf
+  steps); lane_clk1 -0.8 to 0.0 and lane_clk3 -2.7 to -0.1 ps at SS by one
+  single-leaf step each; lane_clk0 and lane_clk2 within 0.6 ps by the two
+  levels. 26 tree cells resized.
+- **The second ECO repair, routing only the nets whose pins changed** (a copy
+  of flow/eco.tcl that keeps the other wires, on 5_3_0_eco.odb and its SPEF):
+  the repair was the same as K3's (10 slew violations, 8 cells resized, 5
+  buffers; setup +2.1 ps at SS by its own estimate); the route of the touched
+  nets ended with 0 violations in 10 min, and the extraction read **-41.5 ps**
+  of setup at SS (K3's full route: -27.5). So the loss does not come from
+  routing the other nets again but from the repair's own cells: the nets that
+  a repair makes have no parasitics in the SPEF it read, and the timer judges
+  them by the wire load model, with no wire (its warning EST-0027 in every
+  repair). The ECO stage was left as it is.
+- **The pins over the slew limit** (5_3_1_eco.odb with K3's second extraction):
+  clone7626/A 352.2 ps, wire7575/A 344.3 ps, and the ENA pins of two copies of
+  the LMS engine's clock gate 4, 339.0 and 331.7 ps, against 320 ps: cells
+  and nets that the repairs made.
+- **One round of flow/eco_slew.tcl** (commit 997c674, on 5_3_1_eco.odb and
+  K3's second extraction): repair_design found 1 net and inserted 1 buffer,
+  the route of 2 touched nets ended with 0 violations, and the extraction read
+  the least slew margin at **+5.5%** of the limit (-10.1% before) and the
+  capacitance margin unchanged at 24.1%; 19 min in all at 10 threads. (The
+  setup and hold figures that this run's report printed took the first path
+  group's worst path rather than the least over all groups; the script was
+  fixed before the commit.)
+- **Register files' read side** (5_3_1_eco.odb, K3's second extraction): the
+  read clock pins (rclk) sit on core_clk leaves of 6 to 21 loads, and were the
+  latest sinks of core_clk (331.1 ps at SS at the route, skew 73.4 ps; in K2
+  80.1 ps at the end). Setup at their read-side inputs keeps 103 to 179 ps at
+  SS, hold 6.0 to 12.1 ps at FF, and the paths from the macros' outputs 27.5 to
+  86.3 ps of setup at SS. A read clock one level earlier takes some 20 ps from
+  the first and gives it to the other two.
+
+From these, commit 997c674 gave release 1.3's flow three settings: the
+register files' read clocks one tree level up; the routed match's middle levels
+and single-cell steps; and up to three rounds of flow/eco_slew.tcl after the
+second ECO repair, before the Vt step. Release 1.2 builds without them. The
+second repair's setup loss is left to the Vt step's repair by faster twins,
+which mended K3's (-27.5 to +4.0 ps); RM8. The first setting was withdrawn
+after K4 (commit 12f2c82).
+
+K4: the release run of commit 997c674, stopped at the tree stage
+-----------------------------------------------------------------
+
+Clean clone of 997c674, empty HOME; release 1.0's and 1.1's databases copied in
+from K3's folder, as for K3. Release 1.3's netlist, floorplan, placement and
+tree database before the tree steps came out identical byte for byte to K3's
+(md5 of synth.v, 2_floorplan.odb, 3_place.odb and 4_1_0_tree.odb). With the
+register files' read clocks moved up, the tree-stage report (estimates, before
+the leaf split and the match) read core_clk's latest register at **356.8 ps**
+at SS and a skew of **84.0 ps**, against 346.3 ps and 73.5 ps in K3 at the same
+point. The latest registers (u_deskew's aligned and crossing data, eq_data)
+sat on clkbuf_core_leaf_8, which had driven lane 3's register file as a
+BUFx16f and now, without it, took the small leaves' BUFx6f, and on its
+sibling clkbuf_core_leaf_7 (354.4 ps), whose branch buffer now also drove the
+macro's clock pin. The run was stopped 9 minutes in, and the setting removed
+(12f2c82); RM9 stays open.
+
+K5: the release run of commit 12f2c82
+-------------------------------------
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in a clean clone of 12f2c82
+with an empty HOME, started 17:21. The flow up to the detailed route is
+deterministic at a pinned thread count, and its inputs for release 1.3 are
+K3's (the stage stamps, which hold the hashes of each stage's scripts, inputs
+and settings, were equal), so K3's release 1.3 databases up to the detailed
+route, and release 1.0's and 1.1's, were copied into the clean clone's build
+folder; make found them up to date by their stamps and began at the ECO stage,
+whose scripts changed.

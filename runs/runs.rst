@@ -185,8 +185,8 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
    * - K3 (release 1.3, second release run)
      - clean clone of 70e6bfa, empty HOME; releases 1.0 and 1.1 copied in
        from K2's folder
-     - stopped in the ECO stage on the Vt step's slew check (a pin 101 ps
-       past its limit after the second repair); no sign-off. Routed clock
+     - stopped in the ECO stage on the Vt step's slew check (four pins up to
+       10.1% over the 320 ps limit after the second repair); no sign-off. Routed clock
        match: core_clk +2.8 ps and hclk +3.6 ps against release 1.1's means
        at SS (limit 2)
      - -27.5 after the second ECO repair, +4.0 after the Vt step (flow's own)

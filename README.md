@@ -28,8 +28,8 @@ flow sized the core from the netlist's area, which the mends grew, and gave a
 core and die one site wider than release 1.0's (sign-off's frozen outline and
 pins, and the die area goal). The flow now keeps release 1.0's core whatever
 the netlist (commit 70e6bfa). The release run of that commit, K3, stopped in
-its ECO stage on the Vt step's own check (a pin 101 ps past its slew limit
-after the second ECO repair, whose setup ended at -27.5 ps at SS), and its
+its ECO stage on the Vt step's own check (four pins up to 10.1% over the
+320 ps slew limit after the second ECO repair, whose setup ended at -27.5 ps at SS), and its
 routed clock match had left core_clk and hclk 2.8 and 3.6 ps later than
 release 1.1's means at SS, outside the 2 ps limit (runs/r13_mends.rst).
 
@@ -89,8 +89,8 @@ pins, read a core_clk skew of 80.1 ps at SS against 80 (a register file's read
 clock at 335.0 ps). Its Vt
 step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
 1.0's mix. Commit 70e6bfa keeps release 1.0's core in the flow; its release
-run K3 stopped in the ECO stage on the Vt step's slew check (one pin 101 ps
-past its limit after the second ECO repair), after its routed clock match had
+run K3 stopped in the ECO stage on the Vt step's slew check (four pins up to
+10.1% over the 320 ps limit after the second ECO repair), after its routed clock match had
 left core_clk at +2.8 ps and hclk at +3.6 ps against release 1.1's means at SS
 (limit 2 ps). Release 1.3 stays open until a release run passes.
 
@@ -376,8 +376,8 @@ Open:
 - Release 1.3's layout is not signed off. Its first release run K2 failed
   sign-off's frozen outline and pins and the die area goal, since the flow
   sized the core from the grown netlist (fixed in 70e6bfa). The release run of
-  70e6bfa, K3, stopped in its ECO stage on the Vt step's check of slew (a pin
-  101 ps past its limit after the second ECO repair, whose setup ended at -27.5
+  70e6bfa, K3, stopped in its ECO stage on the Vt step's check of slew (four
+  pins up to 10.1% over the 320 ps limit after the second ECO repair, whose setup ended at -27.5
   ps at SS); its routed clock match could not bring core_clk (+2.8 ps at SS) and hclk (+3.6 ps) within
   the 2 ps of release 1.1's means, since the match's sizes can only slow a
   clock from there. A tree stage that aims early is the mend to try. In K2 the Vt step swapped no cell: one
