@@ -262,3 +262,38 @@ and settings, were equal), so K3's release 1.3 databases up to the detailed
 route, and release 1.0's and 1.1's, were copied into the clean clone's build
 folder; make found them up to date by their stamps and began at the ECO stage,
 whose scripts changed.
+
+- Routed match (flow/clock_match_routed.tcl with its middle levels and
+  single-cell steps), against release 1.1's final means, ps at SS / TT / FF:
+  core_clk +4.2 / +3.5 / +3.5 before and **+0.7 / +0.2 / +0.5** after
+  (repeater after the root BUFx24 to BUFx16f), hclk +3.6 / +1.6 / +0.7 and
+  **+1.1 / -0.4 / -1.2** (two middle levels BUFx12f, two single-leaf steps),
+  lane clocks within 0.5 ps; 26 tree cells resized. The same figures as the
+  probe on K3's database, which had the same input.
+- ECO stage: the first repair ended at -7.7 ps of setup at SS and +3.9 ps of
+  hold at FF once routed again, the second at **+3.5 ps** of setup and +4.4
+  ps of hold, 0 route violations each.
+- The slew round then started, since the version of flow/eco_slew.tcl in
+  12f2c82 repaired while any pin was within 5% of its limit; the second
+  repair had left every pin under its limits (least slew margin **+3.75%** of
+  the limit, read afterwards on the round's input). Its repair resized 2 cells
+  and inserted 1 buffer; the route of the touched nets stopped on DRT-1231 (the
+  SE pin of u_lms_engine.u_gradient.finished_sum[238], a flop that no repair
+  touched, without an access point), and the fallback, a full route in the
+  same session, ended its 64 iterations with 170 violations (shorts and
+  spacing against VDD and VSS on M1 and M2), so the stage stopped the flow at
+  18:48 (1 h 27 min). A second detailed route in the session that one had stopped is not
+  sound; commit 9f4c8a6 removes it, starts a round only for a pin over its
+  limit, and stops the flow if the route of the touched nets stops. Run on
+  K5's database, the fixed script started no round and wrote the database
+  unchanged (setup +3.5 ps at SS, hold +4.4 ps at FF, slew margin 3.8%,
+  capacitance margin 24.8%).
+
+K6: the release run of commit 9f4c8a6
+-------------------------------------
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--record`` in K5's clone, updated to
+9f4c8a6, with K5's build folder and an empty HOME, started 19:00. make found
+every stage up to the detailed route up to date by its stamps and ran the ECO
+stage again from its start, since flow/eco_slew.tcl, one of its scripts,
+changed.

@@ -195,6 +195,33 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations in each route
      - 6,148 um2 before the ECO stage
+   * - K4 (release 1.3)
+     - clean clone of 997c674, empty HOME; releases 1.0 and 1.1 copied in
+       from K3's folder
+     - stopped at the tree stage by hand: with the register files' read
+       clocks one level up, the tree-stage estimate read core_clk's latest
+       register at 356.8 ps and a skew of 84.0 ps at SS (K3: 346.3 and 73.5);
+       setting withdrawn
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - K5 (release 1.3)
+     - clean clone of 12f2c82, empty HOME; release 1.3's databases up to the
+       detailed route, and releases 1.0 and 1.1, copied in from K3's folder
+       (equal stamps)
+     - routed clock match within 1.2 ps of release 1.1's means at every
+       corner; stopped in the ECO stage's slew round (started for pins within
+       5% of the limit; its route stopped on DRT-1231, and a second route in
+       the same session left 170 violations); no sign-off
+     - -7.7 after the first ECO repair, +3.5 after the second (flow's own)
+     - not reached
+     - +4.4 (func FF, flow's own)
+     - 0
+     - 0 router violations in each ECO route
+     - 42,684 placed after the second ECO repair
 
 Function runs
 -------------
@@ -272,7 +299,7 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-K1, K2 and K3 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
+K1 to K5 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
 r13_k2_clock_tree.png show K2. D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
 excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
 r12_a2_clock_tree.png show A2; A3's excerpts are r12_a3_signoff_excerpts.txt,

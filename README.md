@@ -28,10 +28,17 @@ flow sized the core from the netlist's area, which the mends grew, and gave a
 core and die one site wider than release 1.0's (sign-off's frozen outline and
 pins, and the die area goal). The flow now keeps release 1.0's core whatever
 the netlist (commit 70e6bfa). The release run of that commit, K3, stopped in
-its ECO stage on the Vt step's own check (four pins up to 10.1% over the
-320 ps slew limit after the second ECO repair, whose setup ended at -27.5 ps at SS), and its
-routed clock match had left core_clk and hclk 2.8 and 3.6 ps later than
-release 1.1's means at SS, outside the 2 ps limit (runs/r13_mends.rst).
+its ECO stage on the Vt step's own check (four pins up to 10.1% over the 320 ps
+slew limit after the second ECO repair), and its routed clock match had left
+core_clk and hclk 2.8 and 3.6 ps later than release 1.1's means at SS, outside
+the 2 ps limit. Release 1.3's flow now has two settings of its own
+(eco/release_1_3/README.rst): the routed clock match also sizes the buffer
+levels between a clock's first and last levels and then single leaves, which
+brought every clock within 1.2 ps of release 1.1's means (K5), and after the
+second ECO repair, rounds of slew repair run while a pin is over its limit.
+K5 (commit 12f2c82) stopped in such a round, started for pins that were under
+their limits; commit 9f4c8a6 fixes that, and its release run K6 had not ended
+at this commit (runs/r13_mends.rst).
 
 Release 1.2 is the last released layout: release 1.1's patched RTL placed and
 routed again for less power and cell area, with the same function, ports, pins,
@@ -92,7 +99,8 @@ step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
 run K3 stopped in the ECO stage on the Vt step's slew check (four pins up to
 10.1% over the 320 ps limit after the second ECO repair), after its routed clock match had
 left core_clk at +2.8 ps and hclk at +3.6 ps against release 1.1's means at SS
-(limit 2 ps). Release 1.3 stays open until a release run passes.
+(limit 2 ps). K4 to K6 followed with the flow's mends (runs/r13_mends.rst);
+release 1.3 stays open until a release run passes.
 
 **Release 1.2** is the flow of commit 03a9c18; later commits add records only.
 Its release run A3, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` in a clean
@@ -375,20 +383,28 @@ Open:
 
 - Release 1.3's layout is not signed off. Its first release run K2 failed
   sign-off's frozen outline and pins and the die area goal, since the flow
-  sized the core from the grown netlist (fixed in 70e6bfa). The release run of
-  70e6bfa, K3, stopped in its ECO stage on the Vt step's check of slew (four
-  pins up to 10.1% over the 320 ps limit after the second ECO repair, whose setup ended at -27.5
-  ps at SS); its routed clock match could not bring core_clk (+2.8 ps at SS) and hclk (+3.6 ps) within
-  the 2 ps of release 1.1's means, since the match's sizes can only slow a
-  clock from there. A tree stage that aims early is the mend to try. In K2 the Vt step swapped no cell: one
-  endpoint under the guard lost 1.6 fs through cells off its path, beyond the
-  step's 1 fs tolerance, so the revert rounds found nothing and the whole batch
-  went back (runs/r13_mends.rst); in K3 it swapped 5,187 cells. K2's core_clk skew,
-  memory clock pins included, was 80.1 ps at SS against 80 (`make
-  check-clocks`); K3 did not get that far. The release 1.2 goals
-  stay pending for release 1.3 too. The guard of the target's sequence number
-  during a window (RM2) has no bench case, since it needs a tag reused before
-  its window was sent, which the interface forbids.
+  sized the core from the grown netlist (fixed in 70e6bfa). K3 (70e6bfa)
+  stopped in its ECO stage on the Vt step's check of slew (four pins up to
+  10.1% over the 320 ps limit after the second ECO repair, on nets that the
+  repair made and judged without wires), after its routed match had left
+  core_clk and hclk 2.8 and 3.6 ps late at SS. K4 (997c674) was stopped at the
+  tree stage, since hanging the register files' read clocks one level up made
+  core_clk's tree-stage skew 84.0 ps (setting withdrawn). K5 (12f2c82) matched
+  every clock within 1.2 ps and ended the ECO repairs at +3.5 ps of setup, but
+  stopped in a slew round that started for pins under their limits: the route
+  of the touched nets stopped on DRT-1231 and a second route in the same
+  session failed. K6 (9f4c8a6) had not ended at this commit.
+- Weaknesses of the flow (doc/design_review.rst, RM5 to RM9): a slew round
+  whose route stops on DRT-1231 stops the flow, with no retry in a fresh
+  session; the second ECO repair judges the nets it makes without wires
+  (K3: +2.1 ps estimated, -27.5 ps routed), and only the Vt step's faster
+  twins repair setup after it; the Vt step's revert rounds have a 1 fs
+  tolerance and look at the path's nets only (K2 swapped no cell); the
+  register files' read clocks and their neighbouring registers bound core_clk's
+  skew (K2: 80.1 ps at SS against 80, `make check-clocks`), with no mend. The
+  release 1.2 goals stay pending for release 1.3 too. The guard of the
+  target's sequence number during a window (RM2) has no bench case, since it
+  needs a tag reused before its window was sent, which the interface forbids.
 
 - Release 1.2 is not signed off on its power and area targets after three
   attempts (A1, A2, A3): standard-cell power 23.23 mW (5.6% lower, 10% needed),
