@@ -602,9 +602,9 @@ Runs are named as in runs/r13_mends.rst (K).
        x 155.52 um (``CORE_SIZE_UM``); release 1.0's floorplan is unchanged
        byte for byte.
      - sign-off's frozen outline and pins, and the die area goal
-     - K2 failed both (core 0.432 um wider, 483 pins moved); K3, with the
-       fix, has release 1.0's core and die, but its run stopped before
-       sign-off (RM7)
+     - K2 failed both (core 0.432 um wider, 483 pins moved); K6, with the
+       fix, passed both (die 35,215.9 um2, ports, pins, order and outline
+       release 1.0's)
    * - RM5
      - The Vt step's revert rounds look for swapped cells on the nets of a
        missed endpoint's path and its registers' clock nets only, with a
@@ -615,7 +615,8 @@ Runs are named as in runs/r13_mends.rst (K).
      - none yet: a tolerance above the timer's noise, or a search by halves
        as the step already does for slew and capacitance, would serve.
      - the Vt step's report
-     - open: K2 swapped no cell (one endpoint 1.6 fs below its floor)
+     - open: K2 and K6 swapped no cell (K2: one endpoint 1.6 fs below its
+       floor); release 1.3 keeps release 1.0's Vt mix
    * - RM6
      - The routed clock match sized the root and the last level of each tree
        as wholes, and at the sizes it found each level was at its least delay.
@@ -631,7 +632,9 @@ Runs are named as in runs/r13_mends.rst (K).
      - ``make check-clock-means``, and the routed match's report
      - on K3's routed database (probe): core_clk +2.8 to +0.7 ps and hclk
        +3.6 to +1.1 ps at SS, every clock within 1.2 ps at every corner
-       (runs/r13_mends.rst); in a release run: K5
+       (runs/r13_mends.rst); K5 and K6 the same; K6's final database within
+       1.4 ps of release 1.1's means at every corner (``make
+       check-clock-means``, passed)
    * - RM7
      - In K3 the ECO stage's second repair, from the first one's routed
        parasitics, left four pins up to 10.1% over the 320 ps slew limit (up to
@@ -649,7 +652,11 @@ Runs are named as in runs/r13_mends.rst (K).
      - the round's own report (reports/eco_slew.txt), the Vt step's check of
        slew and capacitance, sign-off's electrical check
      - on K3's database (probe): one round, 1 buffer, least slew margin
-       -10.1% to +5.5% of the limit; in a release run: K5
+       -10.1% to +5.5% of the limit. K5's round, begun for pins under their
+       limits, stopped on DRT-1231 (fixed in 9f4c8a6: a round starts only for
+       a pin over a limit, and a stopped route stops the flow); K6 needed no
+       round and passed sign-off's electrical check. A route that stops on
+       DRT-1231 in a round still stops the flow: open
    * - RM8
      - For the same reason, the second ECO repair's setup fixes are judged on
        nets without wires: K3's repair estimated +2.1 ps of setup at SS and
@@ -677,4 +684,5 @@ Runs are named as in runs/r13_mends.rst (K).
        estimate put core_clk's latest register 10.5 ps later (356.8 ps, skew
        84.0 against 73.5). No mend; the registers' own spread is the bound.
      - ``make check-clocks`` (skew counting memory clock pins)
-     - open: K3's route read 73.4 ps of skew at SS; K2's final 80.1
+     - open: K3's route read 73.4 ps of skew at SS, K6's final 73.7 (pass);
+       K2's final 80.1

@@ -297,3 +297,39 @@ K6: the release run of commit 9f4c8a6
 every stage up to the detailed route up to date by its stamps and ran the ECO
 stage again from its start, since flow/eco_slew.tcl, one of its scripts,
 changed.
+
+- Routed match, ECO repairs: the same as K5 (same inputs): every clock within
+  1.2 ps of release 1.1's means at every corner; setup -7.7 ps at SS after the
+  first ECO repair and **+3.5 ps** after the second, hold +4.4 ps at FF.
+- Slew rounds: none; the second repair left every pin under its limits (least
+  slew margin 3.8% of the limit, capacitance 24.8%).
+- Vt step: **no cell swapped** again (5,205 candidates, all reverted): one
+  endpoint stayed below its floor through ten revert rounds, as in K2 (RM5).
+  Setup +3.5 ps at SS, so its repair by faster twins had nothing to do.
+- GDS at 20:07 (1 h 7 min from the start of the run).
+- Sign-off (``signoff/merseburg_eqt_release_1_3.toml``): **SIGNOFF OPEN, 28
+  passed; open: goals**; not applicable: antenna, rebuilt, levels, faults,
+  record (the run wrote release 1.3's 19 rows of runs/signoff.csv, committed).
+  Frozen passed: ports, pins, pin order and outline are release 1.0's (die
+  35,215.9 um2). Setup **+3.468 ps** at SS and hold **+4.403 ps** at FF in
+  both modes, clock-pin slew 51.7 ps at TT, sign-off's clock skew 63.9 ps and
+  port skew 34.1 ps, electrical (slew, capacitance, fanout), DRC with 258
+  rules, LVS, routing, equivalence, rtl, gate-level simulation (24 of 24),
+  bench (20 of 20), mutants, coverage, crossings, IR 2.10% (14.7 mV) and power
+  all passed. Goals open, as for release 1.2 (signoff/pending): power_mw
+  88.451 against at most 87.200, standard-cell power 23.407 mW against 22.155,
+  cell_area_um2 6,182.8 against 6,065.4; 6 of 9 goals passed.
+- Own checks, in the sign-off target's loop, each with its negative case: all
+  passed (make ended ``release_1_3: every own check passed`` at 20:30:55, 1 h
+  31 min after the start). ``make check-clocks``: core_clk 253.9 to 327.5 ps
+  at SS, **skew 73.7 ps** (limit 80; latest sink lane 3's register file read
+  clock), lane clocks 19.1 to 22.4 ps. ``make check-clock-means`` against
+  release 1.1, ps at SS / TT / FF: core_clk +0.1 / -0.4 / 0.0, lane_clk0 -0.3
+  / -0.1 / -0.1, lane_clk1 0.0 / 0.0 / 0.0, lane_clk2 +0.6 / +0.2 / -0.0,
+  lane_clk3 -0.1 / -0.0 / +0.1, hclk +0.5 / -0.7 / -1.4 (limit 2). Power
+  breakdown within 0.106% of power_mw (tolerance 0.2%). Scan shift through
+  all 13 chains, four-state reset run, Gray buses, utilization, ingress
+  latency, floorplan, the mends' negative case on release 1.2's RTL and the
+  LMS widths passed as well.
+- Excerpts: r13_k6_signoff_excerpts.txt; pictures: r13_k6_final.png and
+  r13_k6_clock_tree.png.

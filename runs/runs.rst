@@ -222,6 +222,19 @@ P4's figures are sign-off's, with extracted parasitics at SS, TT and FF.
      - 0
      - 0 router violations in each ECO route
      - 42,684 placed after the second ECO repair
+   * - K6 (release 1.3 release run)
+     - K5's clone updated to 9f4c8a6, K5's build folder, empty HOME; make
+       began at the ECO stage
+     - ``make signoff RECOVERY_SIGNOFF_FLAGS=--record``: SIGNOFF OPEN (open:
+       goals), 28 passed; every own check passed with its negative case
+       (core_clk skew 73.7 ps at SS; clock means within 1.4 ps of release
+       1.1's)
+     - +3.5 at SS (sign-off)
+     - lane and hclk paths all positive; clock-pin slew 51.7 ps at TT
+     - +4.4 (func and shift FF)
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 42,684 placed, 6,183 um2
 
 Function runs
 -------------
@@ -299,8 +312,9 @@ Function runs
        1.8 ps at BUFx2 and up to 2.8 ps optimistic for hold at BUFx12f
        (z_tap_zero.rst)
 
-K1 to K5 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt); r13_k2_final.png and
-r13_k2_clock_tree.png show K2. D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
+K1 to K6 are described in r13_mends.rst (K2's excerpts in r13_k2_signoff_excerpts.txt, K6's in
+r13_k6_signoff_excerpts.txt); r13_k2_final.png and r13_k2_clock_tree.png show K2, r13_k6_final.png and
+r13_k6_clock_tree.png show K6. D1, T1 to T9, L1, A1, A2 and A3 are described in r12_recovery.rst (sign-off
 excerpts in r12_signoff_excerpts.txt; r12_a2_final.png and
 r12_a2_clock_tree.png show A2; A3's excerpts are r12_a3_signoff_excerpts.txt,
 and r12_a3_final.png and r12_a3_clock_tree.png show it). R1, Z1 to Z4, R2, M4, V1, V2 and V3 are described in z_tap_zero.rst (sign-off excerpts in

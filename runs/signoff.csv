@@ -36,6 +36,25 @@ merseburg_eqt_recovery,synth_cells,37173
 merseburg_eqt_recovery,timed_endpoints,31979
 merseburg_eqt_recovery,window_symbols_before_last_cycle,16383
 merseburg_eqt_recovery,wire_length_um,383261
+merseburg_eqt_release_1_3,bench_ingress_ns,8.56
+merseburg_eqt_release_1_3,bench_replay_width,1
+merseburg_eqt_release_1_3,bench_retrain_cycles,16384
+merseburg_eqt_release_1_3,cell_area_um2,6182.81
+merseburg_eqt_release_1_3,core_area_um2,33592.3
+merseburg_eqt_release_1_3,die_area_um2,35215.9
+merseburg_eqt_release_1_3,die_aspect_ratio,1.37838
+merseburg_eqt_release_1_3,excepted_endpoints,3823
+merseburg_eqt_release_1_3,exceptions,24
+merseburg_eqt_release_1_3,hold_slack_ns,0.004403
+merseburg_eqt_release_1_3,max_delays_ns,11.8
+merseburg_eqt_release_1_3,period_ns,1
+merseburg_eqt_release_1_3,power_mw,88.4506
+merseburg_eqt_release_1_3,setup_slack_ns,0.003468
+merseburg_eqt_release_1_3,standard_cell_power_mw,23.4072
+merseburg_eqt_release_1_3,synth_cells,37434
+merseburg_eqt_release_1_3,timed_endpoints,32074
+merseburg_eqt_release_1_3,window_symbols_before_last_cycle,16383
+merseburg_eqt_release_1_3,wire_length_um,389190
 merseburg_eqt_tap_zero,bench_ingress_ns,8.56
 merseburg_eqt_tap_zero,bench_replay_width,1
 merseburg_eqt_tap_zero,bench_retrain_cycles,16384

@@ -21,26 +21,23 @@ Release 1.3 is the current RTL: release 1.2's RTL with two mends at the ports
 with its tag and its sequence number, so a legally reused tag no longer trains
 a bank left waiting by an older window, and a window takes `AMPLITUDE` and both
 `LMS_CONFIG` fields in the cycle in which its first symbol enters the filter.
-It is placed and routed again by release 1.2's flow, and `make signoff`
-rebuilds and signs it off. **Release 1.3 has no signed-off layout yet**: its
-first release run K2 (commit 14e424d) passed every check but two, since the
-flow sized the core from the netlist's area, which the mends grew, and gave a
-core and die one site wider than release 1.0's (sign-off's frozen outline and
-pins, and the die area goal). The flow now keeps release 1.0's core whatever
-the netlist (commit 70e6bfa). The release run of that commit, K3, stopped in
-its ECO stage on the Vt step's own check (four pins up to 10.1% over the 320 ps
-slew limit after the second ECO repair), and its routed clock match had left
-core_clk and hclk 2.8 and 3.6 ps later than release 1.1's means at SS, outside
-the 2 ps limit. Release 1.3's flow now has two settings of its own
-(eco/release_1_3/README.rst): the routed clock match also sizes the buffer
-levels between a clock's first and last levels and then single leaves, which
-brought every clock within 1.2 ps of release 1.1's means (K5), and after the
-second ECO repair, rounds of slew repair run while a pin is over its limit.
-K5 (commit 12f2c82) stopped in such a round, started for pins that were under
-their limits; commit 9f4c8a6 fixes that, and its release run K6 had not ended
-at this commit (runs/r13_mends.rst).
+It is placed and routed again by release 1.2's flow with two settings of its
+own (eco/release_1_3/README.rst), and `make signoff` rebuilds and signs it
+off. **Release 1.3 is not signed off on its power and area goals: its release
+run K6 (commit 9f4c8a6) ended SIGNOFF OPEN, 28 checks passed and only the goals
+open**, the power and area goals that
+release 1.2 already missed (signoff/pending); every own check passed with its
+negative case. It keeps release 1.0's ports, pins, pin order, core and die
+(sign-off's frozen check), with setup +3.5 ps at SS and hold +4.4 ps at FF.
+Its first release runs failed or stopped (K2 to K5, runs/r13_mends.rst): the
+flow sized the core from the grown netlist (now fixed at release 1.0's core),
+the routed clock match could only slow core_clk and hclk (it now also sizes
+the buffer levels between a clock's first and last levels, and single
+leaves), and the second ECO repair left pins over the slew limit, on nets that
+it made and judged without wires (rounds of slew repair now follow it while a
+pin is over its limit).
 
-Release 1.2 is the last released layout: release 1.1's patched RTL placed and
+Release 1.2 is the previous layout: release 1.1's patched RTL placed and
 routed again for less power and cell area, with the same function, ports, pins,
 pin order and outline, and each clock's mean arrival held within 2 ps of
 release 1.1's (doc/recovery.rst, runs/r12_recovery.rst). Its flow restitches
@@ -55,7 +52,7 @@ negative case could not run in that clean folder and was rerun alone after a
 fix (below). `make signoff-release-1-2-rebuild` rebuilds and signs off release
 1.2.
 
-![routed layout of release 1.3, run K2](runs/r13_k2_final.png)
+![routed layout of release 1.3, run K6](runs/r13_k6_final.png)
 
 ![routed layout of release 1.2](runs/r12_a3_final.png)
 
@@ -65,8 +62,8 @@ fix (below). `make signoff-release-1-2-rebuild` rebuilds and signs off release
 
 ![core clock tree](runs/clock_tree.png)
 
-The first picture is release 1.3's routed and filled design of run K2, whose
-core is one site wider than release 1.0's; the second is release 1.2's (run
+The first picture is release 1.3's routed and filled design of run K6, its
+release run; the second is release 1.2's (run
 A3); the others are the routed and filled design of release 1.1 (run Z4), the east
 edge with the ECO's cells (orange) and routes (blue), and the core_clk tree of
 release 1.0 (run P6), which the ECO left as it was. The floorplan has the
@@ -76,31 +73,32 @@ columns in the east.
 
 ## Targets and results
 
-**Release 1.3** has not been signed off. Its RTL and bench are those of commit
-6859870 (eco/release_1_3/rtl.patch on release 1.2's RTL). On this machine its
-bench passes all twelve runs on the patched RTL, fails on release 1.2's RTL in
-the groups of the two mends and nowhere else (`make
-check-release-1-3-negative`), and sign-off's function checks pass: bench 20 of
-20, coverage 97.34% of lines and 97.20% of branches, mutants 30 of 30 and 20
-of 20 in control (run K1). Its first release run K2, `make signoff
-RECOVERY_SIGNOFF_FLAGS=--record` in a clean clone of 14e424d, gave SIGNOFF FAIL
-with 27 passed and two failed: frozen (core and die 0.432 um wider, 483 pins
-moved by that) and goals (die area 35,285 um2 against at most 35,216, besides
-release 1.2's pending power and area goals). Its other figures: setup +4.4 ps
-at SS, hold +4.6 ps at FF, clock-pin slew 56.1 ps at TT, core_clk skew 69.6 ps
-at SS, DRC, LVS, routing, equivalence, rtl and gate-level simulation clean,
-power_mw 88.367, standard-cell power 23.323 mW, cell area 6,165.3 um2. Of the
-own checks, all passed with their negative cases (clock means within 1.0 ps
-of release 1.1's) but one: `make check-clocks`, which counts memory clock
-pins, read a core_clk skew of 80.1 ps at SS against 80 (a register file's read
-clock at 335.0 ps). Its Vt
-step swapped no cell (runs/r13_mends.rst, K2), so its leakage is release
-1.0's mix. Commit 70e6bfa keeps release 1.0's core in the flow; its release
-run K3 stopped in the ECO stage on the Vt step's slew check (four pins up to
-10.1% over the 320 ps limit after the second ECO repair), after its routed clock match had
-left core_clk at +2.8 ps and hclk at +3.6 ps against release 1.1's means at SS
-(limit 2 ps). K4 to K6 followed with the flow's mends (runs/r13_mends.rst);
-release 1.3 stays open until a release run passes.
+**Release 1.3** is the RTL and bench of commit 6859870
+(eco/release_1_3/rtl.patch on release 1.2's RTL) and the flow of commit
+9f4c8a6; later commits add records only. On this machine its bench passes all
+twelve runs on the patched RTL, fails on release 1.2's RTL in the groups of
+the two mends and nowhere else (`make check-release-1-3-negative`), and
+sign-off's function checks pass: bench 20 of 20, coverage 97.34% of lines and
+97.20% of branches, mutants 30 of 30 and 20 of 20 in control (run K1). Its
+release run K6, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` with an empty
+HOME in a clone of 9f4c8a6 (K5's clone and build folder: release 1.3's
+databases up to the detailed route, and releases 1.0's and 1.1's, had been
+copied in from K3's folder, built from the same inputs, and make found them
+up to date by their content stamps, so it began at the ECO stage), gave
+SIGNOFF OPEN for `signoff/merseburg_eqt_release_1_3.toml`: 28 passed (frozen,
+slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench,
+mutants, coverage, crossings, ir and power among them), open: goals; not
+applicable: antenna, rebuilt, levels, faults, and record, since the run wrote
+release 1.3's rows of runs/signoff.csv. Figures (runs/r13_mends.rst, K6;
+runs/r13_k6_signoff_excerpts.txt): setup +3.468 ps at SS, hold +4.403 ps at
+FF, clock-pin slew 51.7 ps at TT, IR drop 2.10%, die 35,215.9 um2 (release
+1.0's), power_mw 88.451, standard-cell power 23.407 mW, cell area 6,182.8 um2.
+Every own check passed with its negative case: core_clk skew 73.7 ps at SS
+with memory clock pins (limit 80), clock means within 1.4 ps of release 1.1's
+at every corner (limit 2), power breakdown within 0.106% of power_mw. The Vt
+step swapped no cell (RM5), so release 1.3 has release 1.0's Vt mix, and the
+goals stay open as for release 1.2: power_mw at most 87.200, standard-cell
+power at most 22.155 mW, cell area at most 6,065.4 um2 (signoff/pending).
 
 **Release 1.2** is the flow of commit 03a9c18; later commits add records only.
 Its release run A3, `make signoff RECOVERY_SIGNOFF_FLAGS=--record` in a clean
@@ -361,6 +359,14 @@ Closed:
   up and the restitch took release 1.0's 3,024 hold buffers before the ECO
   stage to 1,899 on run A2; the Vt recovery swapped 7,062 cells with every
   endpoint kept at its guard.
+- Release 1.3's release run K6 (runs/r13_mends.rst, excerpts
+  runs/r13_k6_signoff_excerpts.txt): SIGNOFF OPEN with only the power and area
+  goals open, every own check passed with its negative case, frozen ports,
+  pins, pin order and outline of release 1.0, every clock's mean within 1.4 ps
+  of release 1.1's, core_clk skew 73.7 ps. The flow's mends that got it there
+  (doc/design_review.rst, RM4, RM6, RM7): release 1.0's core whatever the
+  netlist, the routed clock match's middle levels and single-leaf steps, and
+  slew rounds after the second ECO repair while a pin is over its limit.
 - Release 1.3's RTL and bench (runs/r13_mends.rst, K1; doc/design_review.rst,
   RM1 to RM3): a decoder window's target is the CAPTURED bank with its tag and
   sequence number, and the target's check during the window compares the
@@ -381,25 +387,20 @@ Closed:
 
 Open:
 
-- Release 1.3's layout is not signed off. Its first release run K2 failed
-  sign-off's frozen outline and pins and the die area goal, since the flow
-  sized the core from the grown netlist (fixed in 70e6bfa). K3 (70e6bfa)
-  stopped in its ECO stage on the Vt step's check of slew (four pins up to
-  10.1% over the 320 ps limit after the second ECO repair, on nets that the
-  repair made and judged without wires), after its routed match had left
-  core_clk and hclk 2.8 and 3.6 ps late at SS. K4 (997c674) was stopped at the
-  tree stage, since hanging the register files' read clocks one level up made
-  core_clk's tree-stage skew 84.0 ps (setting withdrawn). K5 (12f2c82) matched
-  every clock within 1.2 ps and ended the ECO repairs at +3.5 ps of setup, but
-  stopped in a slew round that started for pins under their limits: the route
-  of the touched nets stopped on DRT-1231 and a second route in the same
-  session failed. K6 (9f4c8a6) had not ended at this commit.
+- Release 1.3 is not signed off on release 1.2's power and area goals, which
+  it keeps (signoff/pending, K6's figures): power_mw 88.451 against 87.200,
+  standard-cell power 23.407 mW against 22.155, cell area 6,182.8 um2 against
+  6,065.4. Its Vt step swapped no cell (RM5), so its leakage is release 1.0's
+  mix. Runs K2 to K5 failed or stopped before K6 (runs/r13_mends.rst). K6 ran
+  in K5's clone and build folder, with release 1.3's databases up to the
+  detailed route copied from K3's folder (same inputs, equal stamps); no run
+  of release 1.3 from an empty build folder has passed.
 - Weaknesses of the flow (doc/design_review.rst, RM5 to RM9): a slew round
   whose route stops on DRT-1231 stops the flow, with no retry in a fresh
   session; the second ECO repair judges the nets it makes without wires
   (K3: +2.1 ps estimated, -27.5 ps routed), and only the Vt step's faster
   twins repair setup after it; the Vt step's revert rounds have a 1 fs
-  tolerance and look at the path's nets only (K2 swapped no cell); the
+  tolerance and look at the path's nets only (K2 and K6 swapped no cell); the
   register files' read clocks and their neighbouring registers bound core_clk's
   skew (K2: 80.1 ps at SS against 80, `make check-clocks`), with no mend. The
   release 1.2 goals stay pending for release 1.3 too. The guard of the
