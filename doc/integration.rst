@@ -666,9 +666,17 @@ routed again by release 1.2's flow:
   window, the recurrence of either the old or the new value. Releases 1.0 to 1.2
   could give the new ``STEP`` with the old ``CURSOR_DELAY``.
 
-Release 1.3 is meant to keep release 1.0's ports, pin shapes and order, die
-and core, as release 1.2 does, but no layout of it has passed sign-off yet:
-the first release run (K2 in runs/r13_mends.rst) came out one site wider and
-failed the frozen check, the flow now keeps release 1.0's core, and the second
-run stopped in its ECO stage. Until a release run passes, a chip has no views
-of release 1.3 to take.
+Release 1.3's release run K6 (runs/r13_mends.rst) keeps release 1.0's ports,
+pin shapes and order, die and core, as release 1.2 does (sign-off's frozen
+check; its LEF, 220.32 x 159.84 um with 811 pins, and its netlist ports are
+identical to release 1.1's, ``make check-release-1-3-views``). Nothing changes
+at the pins. Each clock's mean arrival at the registers stays within 1.4 ps of
+release 1.1's at SS, TT and FF (``make check-clock-means``), so a chip balanced
+to release 1.1 stays balanced. The timing tables move as the block is placed
+and routed again; build/views/release_1_3_against_1_1.txt lists them (K6's
+views, written by ``make views`` in its clone). The largest moves at SS are
+clock-to-output of ``eq_data`` (+173 ps), ``tap_data`` (-142 ps), ``scan_out``
+(+131 ps), ``hrdata`` (+118 ps), ``tap_onu`` (+96 ps) and ``dec_ready`` (+85
+ps), and input constraints by up to 55 ps (``dec_tag`` setup) and 52 ps
+(``core_rst_n``). A chip must take release 1.3's own views; those of releases
+1.1 and 1.2 do not stand in for them.

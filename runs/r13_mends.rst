@@ -333,3 +333,12 @@ changed.
   LMS widths passed as well.
 - Excerpts: r13_k6_signoff_excerpts.txt; pictures: r13_k6_final.png and
   r13_k6_clock_tree.png.
+- Views, in K6's clone after the run: ``make views`` (release 1.3's, 20:36
+  to 20:41) and then ``make views-release-1-1 check-release-1-3-views`` (the
+  first call of the check found release 1.1's views missing, since the target
+  does not build them; the README now says to build them first). Netlist
+  ports (53 declarations) and LEF (220.32 x 159.84 um, 811 pins with 844
+  shapes) identical to release 1.1's; the negative case, one LEF pin moved,
+  failed as intended. Largest table moves at SS: eq_data clock-to-output +173
+  ps, tap_data -142 ps, scan_out +131 ps, hrdata +118 ps (doc/integration.rst,
+  Release 1.3).

@@ -252,7 +252,7 @@ Other targets:
 | `make check-clock-means` | each clock's mean arrival at the registers against release 1.1's at SS, TT and FF, within 2 ps (negative twin: release 1.1 with a weak core_clk root buffer) |
 | `make power-breakdown` | power by group, leakage at TT and SS, scan connections and clock gate enables of a final database, from a sign-off power run's activity, checked against its power_mw within 0.2% (negative twin: the workload scaled by 1%); `make release-1-1-breakdown` runs it on release 1.1 |
 | `make clock-match-reference` | writes the tree-stage clock means of release 1.0 that release 1.2's tree stage matches (`flow/clock_match_release_1_0.txt`) |
-| `make check-release-1-3-views`, `make check-recovery-views` | release 1.3's or release 1.2's views against release 1.1's: ports and LEF identical, every timing table that moves by more than 1 ps listed (negative twin: one LEF pin moved) |
+| `make check-release-1-3-views`, `make check-recovery-views` | (after `make views views-release-1-1`, or `views-release-1-2` for the second) release 1.3's or release 1.2's views against release 1.1's: ports and LEF identical, every timing table that moves by more than 1 ps listed (negative twin: one LEF pin moved) |
 | `make views` | release 1.3's hand-off views in `build/views/release_1_3/`; `make views-release-1-2` writes release 1.2's in `build/views/release_1_2/`, `make views-release-1-1` writes release 1.1's in `build/views/release_1_1/`: LEF, Liberty at SS, TT and FF with their late (setup) and early (hold) twins, the earliest and latest arrival at every output and the setup and hold window at every clocked input at each corner, netlists, SDC by mode, SPEF, GDS and the Gray bus report; `make views-release-1-0` writes release 1.0's into `build/views/release_1_0/` |
 | `make check-views` | the late and early twins of the timing models (`VIEWS=` a views folder, release 1.0's by default) timed as a chip reads them: a receiving flop on every clocked output, in OpenSTA at SS, TT and FF, against the block's own arrivals (negative twin: the plain model read as both) |
 | `make check-input-views` | the twins' setup and hold constraints at the inputs (`VIEWS=` as above) read in a top level whose ports wire straight to the block, at SS, TT and FF, against the block's own window at every clocked input (negative twin: the plain model, which leaves out the block's derates) |
@@ -363,7 +363,9 @@ Closed:
   runs/r13_k6_signoff_excerpts.txt): SIGNOFF OPEN with only the power and area
   goals open, every own check passed with its negative case, frozen ports,
   pins, pin order and outline of release 1.0, every clock's mean within 1.4 ps
-  of release 1.1's, core_clk skew 73.7 ps. The flow's mends that got it there
+  of release 1.1's, core_clk skew 73.7 ps; its views keep release 1.1's
+  netlist ports and LEF (`make check-release-1-3-views`, doc/integration.rst,
+  Release 1.3). The flow's mends that got it there
   (doc/design_review.rst, RM4, RM6, RM7): release 1.0's core whatever the
   netlist, the routed clock match's middle levels and single-leaf steps, and
   slew rounds after the second ECO repair while a pin is over its limit.
