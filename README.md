@@ -210,10 +210,10 @@ check-release-1-3-negative`), then the reference model's
 self-checks, the LMS width comparison and the four-state reset run, the flow
 through placement (`make place`), the floorplan and scan check with its
 negative case, and `signoff run --early` on the placed database. `.ci/run` on
-a clean clone of commit b8d9460 with an empty HOME and an empty build folder
-passed in 19 minutes at the lowest priority beside release 1.3's second release
-run (14e424d's took 28 minutes beside release 1.3's first flow run, 03a9c18's
-19.4 minutes beside release 1.2's release run). The rebuilds and sign-off runs take
+a clean clone of commit f216c4f with an empty HOME and an empty build folder
+passed in 15 minutes on an idle machine (b8d9460's took 19 minutes at the
+lowest priority beside release 1.3's second release run, 14e424d's 28 minutes
+beside release 1.3's first flow run). The rebuilds and sign-off runs take
 hours and are run by hand:
 
     make signoff                     # release 1.3; RELEASE=1 adds --release, RECOVERY_SIGNOFF_FLAGS=--record renews its rows
