@@ -29,13 +29,11 @@ open**, the power and area goals that
 release 1.2 already missed (signoff/pending); every own check passed with its
 negative case. It keeps release 1.0's ports, pins, pin order, core and die
 (sign-off's frozen check), with setup +3.5 ps at SS and hold +4.4 ps at FF.
-Its first release runs failed or stopped (K2 to K5, runs/r13_mends.rst): the
-flow sized the core from the grown netlist (now fixed at release 1.0's core),
-the routed clock match could only slow core_clk and hclk (it now also sizes
-the buffer levels between a clock's first and last levels, and single
-leaves), and the second ECO repair left pins over the slew limit, on nets that
-it made and judged without wires (rounds of slew repair now follow it while a
-pin is over its limit).
+The flow keeps release 1.0's core whatever the netlist, its routed clock match
+also sizes the buffer levels between a clock's first and last levels and then
+single leaves, and rounds of slew repair follow the second ECO repair while a
+pin is over its limit (eco/release_1_3/README.rst; the runs that led there,
+K2 to K5, are in runs/r13_mends.rst).
 
 Release 1.2 is the previous layout: release 1.1's patched RTL placed and
 routed again for less power and cell area, with the same function, ports, pins,
