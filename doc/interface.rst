@@ -210,10 +210,11 @@ The distance of a grant is ``d = E - Eg``, reduced modulo 250,000 into
 Grants queue in arrival order, eight at most. The MAC must issue grants in the
 order of their starts. A grant that arrives while eight are queued flushes the
 queue: the new grant and all eight queued ones are dropped (with any tap set that
-is being offered for them, which is not counted in ``TAP_LATE``; ``tap_valid``
-may stay high for one cycle after the flushing grant's cycle, with the set that
-was offered or with the oldest dropped grant's set, whose offer can begin then,
-and a ``tap_ready`` in that cycle takes it) and
+is being offered for them, which is not counted in ``TAP_LATE`` unless the oldest
+grant's window opens in the cycle after the flushing grant's, when its set may be
+counted; ``tap_valid`` may stay high for one cycle after the flushing grant's
+cycle, with the set that was offered or with the oldest dropped grant's set,
+whose offer can begin then, and a ``tap_ready`` in that cycle takes it) and
 ``STICKY.GRANT_OVERFLOW`` is set.
 
 In each cycle the oldest queued grant is checked, in this order, before the
